@@ -1,0 +1,585 @@
+dace-dcf specification
+======================
+
+dace-dcf is the dual-channel defect fuser of an unpatterned-wafer scanner's
+detection ASIC. The scanner's front end delivers scatter samples under normal
+and oblique incidence for three illumination spots. Each spot has its own lane.
+A lane keeps a haze estimate for each of its 1,024 wafer-position bins, tests
+every sample against the estimate of its bin, and reports the sample as no
+defect, a particle, a pit or crystal defect, or not tested. An APB port on its
+own clock loads thresholds and settings and runs memory BIST.
+
+The block is one flat level, ``dace_dcf``, in IHP SG13G2. The core clock runs at
+115 MHz (8.70 ns), and each lane takes one sample every cycle, so the block
+takes 345 Msamples/s. The top parameter ``LANES`` is 3.
+
+The ports and registers, and the outcome wherever two requests meet on one
+resource, are given in the interface description (dace-dcf interface). This
+document gives the function, the arithmetic, the pipeline, the memories, the
+clocks, resets and modes, the floorplan and the budgets.
+
+Normal operation
+----------------
+
+After power-up you must hold both resets for their minimum length (see
+`Resets`_), run the clear of all bins, load the thresholds and lane settings,
+and then enable the lanes. From then on every valid sample on ``in_valid[i]``
+gives exactly one result on ``out_valid[i]`` 16 core cycles later, whatever the
+lane's state. The map builder downstream counts results, so the latency never
+changes.
+
+A visit is a run of valid samples of one lane with the same bin index. Invalid
+cycles between samples do not end a visit. The front end guarantees that every
+visit lasts at least 24 samples (the minimum dwell). On the first sample of a
+visit the lane fetches the bin's 128-bit state word and 16-bit threshold, and
+the shared inverter forms the inverse covariance of the fetched state. Every
+sample of the visit is tested against that entry state. Samples that are not
+detections and carry no flag then update the running estimate, which is
+written back when the visit ends.
+
+Sample and result
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Field
+     - Bits
+     - Meaning
+   * - normal
+     - 12
+     - normal-incidence scatter, unsigned counts
+   * - oblique
+     - 12
+     - oblique-incidence scatter, unsigned counts
+   * - bin
+     - 10
+     - wafer-position bin, 0 to 1023
+   * - flags
+     - 4
+     - 0 normal saturation, 1 oblique saturation, 2 edge exclusion, 3 blanking
+
+.. list-table::
+   :header-rows: 1
+
+   * - Result
+     - Bits
+     - Meaning
+   * - class
+     - 2
+     - 0 no defect, 1 particle, 2 pit or crystal defect, 3 not tested
+   * - score
+     - 12
+     - integer part of the test statistic q, saturated at 4095; 0 when not tested
+   * - ratio
+     - 8
+     - oblique share of the positive excess; 0 when not tested
+   * - bin
+     - 10
+     - the sample's bin
+
+When ``out_valid[i]`` is low, the other result outputs of lane i are 0.
+
+Bin state word
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Field
+     - Word bits
+     - Format
+     - Macro
+   * - mean_n
+     - 19:0
+     - unsigned 12.8 (units of 1/256 count)
+     - lo
+   * - mean_o
+     - 39:20
+     - unsigned 12.8
+     - lo
+   * - var_n
+     - 63:40
+     - unsigned 16.8 (units of 1/256 count squared)
+     - lo
+   * - var_o
+     - 87:64
+     - unsigned 16.8
+     - hi
+   * - cov_no
+     - 112:88
+     - two's complement 17.8
+     - hi
+   * - count
+     - 120:113
+     - updates since the bin was empty, saturating at 255
+     - hi
+   * - status
+     - 127:121
+     - bit 121 near-singular, bit 122 dwell error, bits 127:123 spare
+     - hi
+
+Word bits 63:0 are held in the ``lo`` macro and bits 127:64 in the ``hi``
+macro of the bin's bank. The spare status bits are written back as they were
+fetched. The near-singular bit is written back as the inverter found it for the
+visit's entry state. The dwell-error bit is set in the word of a visit that
+ended early (see `Lane states and the dwell rule`_) and is otherwise written
+back as fetched.
+
+Arithmetic
+----------
+
+Every operation below is on integers, and it is exact unless it says
+otherwise. ``>>`` on a signed value is an arithmetic shift (floor). The
+reference model in ``model/dcf_model.py`` implements these steps literally, and
+the RTL must give the same bits.
+
+Leading-one normalization
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+For an integer ``v > 0``, ``norm12(v)`` returns a 12-bit mantissa and an
+exponent::
+
+    e = bit_length(v) - 12
+    m = v >> e          if e >= 0
+    m = v << -e         if e < 0        # m is then in [2048, 4095]
+
+so that ``m * 2**e`` is ``v`` truncated to 12 significant bits.
+
+Residuals
+~~~~~~~~~
+
+For a sample value ``x`` (12 bits) and a mean ``mean`` (12.8), the residual in
+units of 1/16 count is::
+
+    res16(x, mean) = clamp(((x << 8) - mean + 8) >> 4, -65535, 65535)
+
+which rounds half up and fits in 17 bits, two's complement.
+
+Test statistic
+~~~~~~~~~~~~~~
+
+The test of a sample uses the test residuals against the visit's entry means,
+``rn = res16(normal, mean_n_entry)`` and ``ro = res16(oblique, mean_o_entry)``,
+and the visit's inverse terms ``p``, ``t`` and ``s`` (see `Inverter`_). Each
+term has a 12-bit mantissa and its own exponent, so that a large term never
+pushes a small one to zero. The statistic is
+
+    q = p * rn**2 + t * ro**2 - 2 * s * rn * ro
+
+formed in units of 1/16 as follows::
+
+    def term(m, e, prod, extra):            # m*2**e times prod, prod in units of 1/256
+        if m == 0 or prod == 0:
+            return 0
+        mp, ep = norm12(abs(prod))
+        x = m * mp                          # 24 bits
+        sh = e + ep - 4 + extra
+        if sh >= 0:
+            return min(x << sh, 2**26 - 1)
+        return x >> -sh
+
+    tnn = term(pm, pe, rn * rn, 0)
+    too = term(tm, te, ro * ro, 0)
+    tno = term(sm, se, rn * ro, 1)          # the cross term counts twice
+    negative = (s_sign == 1) != (rn * ro < 0)
+    q16 = tnn + too + (tno if negative else -tno)
+    q16 = clamp(q16, 0, 2**24 - 1)
+
+``negative`` is true when ``s * rn * ro`` is negative, so that the cross term
+adds to q. The score is ``min(q16 >> 4, 4095)``.
+
+Ratio
+~~~~~
+
+The excesses are the positive parts of the test residuals,
+``en = max(rn, 0)`` and ``eo = max(ro, 0)``. The ratio is the oblique share of
+the total excess on a scale of 256, saturated to 8 bits::
+
+    ratio = 0                                   if en + eo == 0
+    ratio = min((256 * eo) // (en + eo), 255)   otherwise
+
+Classification
+~~~~~~~~~~~~~~
+
+A sample is tested when its lane is in the fetching state and the sample
+belongs to a fetched visit, none of its flags is set, the visit's entry state is
+not near-singular, and the entry count is at least the lane's ``min_count``.
+For a tested sample the class is 0 when ``q16 <= threshold``, where the
+threshold is the bin's 16-bit value in units of 1/16 (unsigned 12.4). Otherwise
+the sample is a detection, with class 1 (particle) when ``ratio >= boundary``
+and class 2 (pit or crystal defect) when ``ratio < boundary``. Every other
+sample has class 3, score 0 and ratio 0.
+
+Update
+~~~~~~
+
+A sample updates the running estimate when it belongs to a fetched visit, has
+no flag set and is not a detection. Near-singular bins and bins under
+``min_count`` still update, so that they can fill and recover. The update
+works on the running state (``mn``, ``mo``, ``vn``, ``vo``, ``cv``, ``count``),
+which starts as the fetched word and carries every update of the visit so far.
+
+When the running count is 0 the bin is empty and the sample is loaded::
+
+    mn = normal << 8
+    mo = oblique << 8
+    vn = vo = init_var << 4
+    cv = 0
+    count = 1
+
+Otherwise the residuals are taken against the running means before the
+sample's update, and every field moves by its difference shifted right by the
+lane's ``k`` (1 to 8)::
+
+    dn = (normal << 8) - mn                     # units of 1/256
+    do = (oblique << 8) - mo
+    un = res16(normal, mn)                      # units of 1/16
+    uo = res16(oblique, mo)
+    pnn = min(un * un, 2**24 - 1)               # units of 1/256
+    poo = min(uo * uo, 2**24 - 1)
+    pno = clamp(un * uo, -2**24, 2**24 - 1)
+
+    mn = clamp(mn + ((dn + da) >> k), 0, 2**20 - 1)
+    mo = clamp(mo + ((do + db) >> k), 0, 2**20 - 1)
+    vn = clamp(vn + ((pnn - vn + da) >> k), 0, 2**24 - 1)
+    vo = clamp(vo + ((poo - vo + db) >> k), 0, 2**24 - 1)
+    cv = clamp(cv + ((pno - cv + da) >> k), -2**24, 2**24 - 1)
+    count = min(count + 1, 255)
+
+The shift rounds by dither rather than by a constant half. ``da`` and ``db``
+are k-bit values taken from the lane's dither register before it steps:
+``da = lfsr & (2**k - 1)`` and ``db = (lfsr >> 8) & (2**k - 1)``. With a
+constant half, a field stops moving once its difference falls below half a
+step, so at k = 8 a mean can settle up to 0.5 count away from the true mean
+and a variance several times too large. With a uniform dither the expected
+step equals the exact difference divided by 2**k, so no field settles off its
+true value.
+
+The dither register is a 16-bit Fibonacci LFSR for each lane, set to 0xACE1 by
+the core reset. It steps once for every update of the lane, loads included::
+
+    bit = (lfsr ^ (lfsr >> 2) ^ (lfsr >> 3) ^ (lfsr >> 5)) & 1
+    lfsr = (lfsr >> 1) | (bit << 15)
+
+Detections are kept out of the update, so a defect never enters the haze
+estimate. Flagged samples (saturation, edge exclusion, blanking) are kept out
+for the same reason. Note that a threshold set well inside the haze keeps the
+haze's own tail out too, so the variance settles low, and below a q of about 4
+it collapses and the bin stops updating until the next clear.
+
+Because each variance is formed from the residual against the mean before the
+update, a steady source of variance v settles at ``v * 2 / (2 - 2**-k)``: 0.2%
+high at k = 8, 3% at k = 4 and 33% at k = 1.
+
+Inverter
+~~~~~~~~
+
+The shared inverter turns the entry covariance ``a = var_n``, ``b = var_o``,
+``c = cov_no`` into the terms ``p = b / det``, ``t = a / det`` and
+``s = c / det`` with ``det = a*b - c*c``, all in counts. A bin is near-singular
+when a variance is below 1/16 count squared or the correlation coefficient
+squared is at least 63/64::
+
+    if a < 16 or b < 16:
+        near-singular
+    ma, ea = norm12(a)
+    mb, eb = norm12(b)
+    mc, ec = norm12(abs(c))      if c != 0, else mc, ec = 0, 0
+    ab = ma * mb                                    # 24 bits
+    cc = mc * mc
+    eab = ea + eb
+    ecc = 2 * ec
+    if cc == 0:           dm = ab
+    elif ecc > eab + 1:   near-singular
+    elif ecc == eab + 1:  dm = ab - 2 * cc
+    else:                 dm = ab - (cc >> (eab - ecc))
+    if dm <= (ab >> 6):
+        near-singular
+    md, ed = norm12(dm)
+    ed = ed + eab                                   # det is about md * 2**ed / 2**16
+    recip = (2**23 - 1) // md                       # 12 bits, 1/md is about recip / 2**23
+
+    def out(m, e):                                  # m * recip, normalized
+        if m == 0:
+            return 0, 0
+        mo, eo = norm12(m * recip)
+        return mo, e - ed - 15 + eo
+
+    pm, pe = out(mb, eb)
+    tm, te = out(ma, ea)
+    sm, se = out(mc, ec)
+    s_sign = 1 if c < 0 else 0
+
+Each exponent is held as a 7-bit two's complement number. For a bin that is
+not near-singular the exponents lie between -52 and 0. A near-singular bin has
+every term 0, and its samples are not tested.
+
+The inverter takes one request every cycle. It is shared by the lanes in fixed
+rotation, one lane per cycle, so a lane's request waits at most two cycles for
+its slot and its result is back at the lane before its first sample needs it.
+A lane makes at most one request in 24 cycles (see `Lane states and the dwell
+rule`_), so a request is never overwritten before its slot.
+
+Lane states and the dwell rule
+------------------------------
+
+A lane is either tracking or fetching. In both states it compares each valid
+sample's bin with the bin of the previous valid sample, whether the lane is
+enabled or not. The first valid sample after a core reset starts no visit,
+because the lane can't know whether the front end started inside a visit. A
+sample whose bin differs from the previous one starts a new visit.
+
+A tracking lane reports every sample as not tested, fetches nothing and updates
+nothing. It changes to fetching on a sample that starts a new visit, when the
+lane is enabled and at least 24 valid samples lie between the last sample of
+the last fetched visit and this sample (or no visit has been fetched since the
+core reset). That sample's visit is fetched. The count takes every valid
+sample, whether the lane is enabled or not.
+
+A fetching lane fetches every new visit whose predecessor lasted at least 24
+samples. When a fetched visit ends after fewer than 24 samples, the lane sets
+its sticky dwell-error bit, writes the visit back with the dwell-error bit of
+its word set, and changes to tracking. The sample that ended the short visit
+and the samples after it are not tested until the tracking rule fetches again.
+When a lane is disabled it changes to tracking with the first sample that
+reaches the bin compare after the register changes. Samples taken before that
+are still tested, and the open visit is written back with them. Ending a visit
+by disabling the lane is not a dwell error.
+
+These rules keep the memories free of conflicts. A lane reads its state macros
+at most once in 24 cycles. A write-back lands at edge 19 of the sample or
+disable that ends its visit, and the next read of that lane comes at least 24
+cycles after that sample, so a revisit always reads the word just written and a
+write-back never meets a read on its bank. A lane that is enabled in the middle of a visit
+starts testing at the next visit, so a partial visit is never tested against
+the wrong inverse. The results after a dwell error are those of the reference
+model, which applies the same rules.
+
+Pipeline
+--------
+
+Edge numbers count core clock edges after the edge that registers the sample
+at edge 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Work
+   * - 0
+     - input register at the west edge
+   * - 1
+     - bin compare and lane state; on a fetch, the state and threshold macros of the bin's bank take the read address
+   * - 2
+     - read data registered straight from the macro pins
+   * - 3
+     - bank select, test residuals, inverter request registered at the inverter
+   * - 4 to 6
+     - inverter slot
+   * - 4 to 11
+     - inverter stages, residual products and their normalization, ratio divider
+   * - 12
+     - visit context (inverse terms, threshold, entry count, near-singular) switches with the first sample of the visit
+   * - 13
+     - term products
+   * - 14
+     - q, score, threshold compare
+   * - 15
+     - class; mean accumulators
+   * - 16
+     - output register at the east edge; update products; write-back takes the means and count
+   * - 17
+     - covariance accumulators
+   * - 18
+     - write-back takes the covariance; macro write follows at edge 19
+   * - 19
+     - macro write
+
+Each value that belongs to a visit travels with its samples and switches at
+each stage when the first sample of the next visit reaches it. A visit's
+write-back is triggered by the first sample or event that follows its last
+sample (a sample of the next visit, or the disable of the lane), when that
+reaches the accumulators. Each accumulator closes its loop in one cycle:
+subtract, dithered shift, add, saturate, and the select between hold, update
+and load of the fetched state.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance, per lane
+     - Macro
+     - Contents
+   * - ``u_even_lo``, ``u_even_hi``
+     - RM_IHPSG13_1P_512x64_c2_bm_bist
+     - even bins, word bits 63:0 and 127:64
+   * - ``u_odd_lo``, ``u_odd_hi``
+     - RM_IHPSG13_1P_512x64_c2_bm_bist
+     - odd bins, the same split
+   * - ``u_thr``
+     - RM_IHPSG13_1P_512x32_c2_bm_bist
+     - threshold of bin 2w in bits 15:0 and of bin 2w+1 in bits 31:16 of word w
+
+Bin bit 0 selects the bank and bits 9:1 the word. Each macro sits behind a
+wrapper (``dcf_sram_512x64``, ``dcf_sram_512x32``) that ties ``A_DLY`` high and
+holds the BIST port. The macros' clock-to-output is up to 6.6 ns at the slow
+corner, so read data goes straight into a flop. Every core flop in the fan-in
+of a macro input pin takes the core reset synchronously or has no reset, so
+that a reset never changes a macro pin inside its hold window.
+
+Memory BIST and the clear use the macros' own BIST ports, with ``A_BIST_CLK`` on
+the core clock. BIST runs March C- on all 15 macros in parallel. A collar at
+each macro compares its read data with the expected pattern and keeps a sticky
+fail bit. The clear writes zeros to every word of every macro, thresholds
+included. The controller holds ``A_MEN`` and ``A_BIST_MEN`` low for one cycle
+on each side of every change of ``A_BIST_EN``. After power-up you must run the
+clear before you enable a lane, because the macros start with random contents.
+A reset during BIST or the clear leaves the memories undefined, and you must
+run the clear again.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Port
+     - Period
+     - Domain
+   * - core_clk
+     - ``core_clk`` (west)
+     - 8.70 ns
+     - lanes, inverter, settings registers, BIST
+   * - apb_clk
+     - ``apb_clk`` (north)
+     - 20 ns, asynchronous to core_clk
+     - APB interface
+
+The settings registers live in the core domain. An APB access to them crosses
+by a four-phase request and acknowledge handshake with two-flop synchronizers
+(``dcf_sync``). The held address, write data, read data and response registers
+of the crossing have no reset, and each is held stable while the handshake
+signal that qualifies it is high, so they stay valid when one side resets.
+
+Every clock gate is a ``dcf_clock_gate`` (sg13g2_slgcp_1) with its test enable on
+``test_scan_en``.
+
+Resets
+------
+
+``core_rst_n`` and ``apb_rst_n`` are active low. Each must be held low for at
+least 4 apb_clk cycles plus 2 core_clk cycles (97.4 ns at the nominal clocks),
+with both clocks running.
+
+The core reset is synchronized in both directions by ``dcf_reset_sync``, so the
+core's reset asserts and releases on core_clk edges. Core control flops take
+it synchronously, and datapath registers that every valid bit qualifies have no
+reset. It asserts 2 to 3 core_clk
+cycles after ``core_rst_n`` falls and releases 2 to 3 cycles after it rises.
+An asynchronous assertion could clear the accumulators just before the edge
+that takes the write-back, while the flops at the macro pins, which must take
+their reset synchronously, miss it, and a corrupt word would be written. A
+core reset alone clears the lanes (tracking, not enabled, dwell errors clear,
+previous bin unknown, dither registers 0xACE1), the settings registers and the
+BIST controller. Samples that arrive while the core is in reset give no
+result, and results still in the pipeline are dropped. An open visit is
+dropped without a write-back, so its bin keeps the word that it had before
+the visit. A write-back that is already under way when the reset takes effect
+may or may not complete, so disable the lanes and let them go idle before you
+reset the core.
+
+The core-in-reset flag is the core's synchronized reset, passed through a
+two-flop apb_clk synchronizer before any APB logic uses it. While the flag is
+set, every APB access ends with PSLVERR, and a pending access to the core ends
+with PSLVERR as soon as the flag is seen. The minimum reset length lets the
+flag rise before the core's reset releases, so that no access can cross into a
+core that has just left reset. After its reset the core side of the handshake
+waits for the request to be low before it takes a new one, so a stale request
+is never performed.
+
+The APB reset asserts asynchronously and releases through ``dcf_reset_sync`` on
+apb_clk. It clears the APB interface only, and the core keeps running. An
+access that it interrupts either completes in the core in full or has no
+effect. While the APB side is in reset ``apb_pready`` and ``apb_pslverr`` are
+low and no access is accepted.
+
+In test mode (``test_mode`` 1) each domain's reset follows its pin and bypasses
+its synchronizer.
+
+Modes
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Conditions
+     - Clocks
+   * - func
+     - ``test_mode`` 0, ``test_scan_en`` 0
+     - core_clk 8.70 ns, apb_clk 20 ns
+   * - shift
+     - ``test_mode`` 1; ``test_scan_en`` free, so capture is timed too
+     - both clock ports at 40 ns from the chip's one test clock, timed together
+   * - mbist
+     - as func, with ``A_BIST_EN`` at 1 on every macro
+     - as func
+
+In scan capture the two clocks come from one test clock, so paths between the
+core and APB domains are real and must meet hold. The shift mode therefore
+leaves ``test_scan_en`` free, and its timing covers both shift and capture.
+
+Test
+----
+
+Every flop is scanned. The flow stitches eight chains by location, balanced to
+one flop, with heads and tails at the south-west. A chain that passes from one
+clock's flops to the other's has a lockup latch (sg13g2_dllrq_1) there, and no
+chain ends on the first stage of a synchronizer. The ports ``test_scan_in`` and
+``test_scan_out`` exist in the RTL, where the outputs are tied low.
+
+Floorplan
+---------
+
+Each lane is a band running west to east, with lane 0 at the top. A band holds
+a row of even macros at its top (R0, pins facing down), a logic channel, and a
+row of odd macros at its bottom (MX, pins facing up). The ``lo`` macro sits west
+of the ``hi`` macro, and the threshold macro sits east of them in the even
+row. Samples enter at the west edge at their lane's height, flow east along
+their channel, and leave at the east edge. North-south traffic (APB, BIST, the
+inverter and test) runs in the macro-free columns west and east of the macro
+field, because the macros block Metal1 to Metal4. The inverter sits in the east
+column at the middle band.
+
+The 512x64 macro is 784.48 by 191.34 um and the 512x32 macro 416.64 by
+191.34 um, so the 15 macros take 2.04 mm2. The even row of a band is
+784.48 + 784.48 + 416.64 = 1,985.6 um long plus two 15 um gaps. The core size
+is set from the first synthesis (see the run records): the core area is the
+macro area plus the placed standard-cell area, divided by the 53% utilization.
+
+Budgets
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Budget
+   * - macro read to flop
+     - 6.6 ns clock-to-output plus 5% derate, with no logic
+   * - accumulator loop
+     - one cycle, about 5.5 ns of logic at the slow corner
+   * - input
+     - 3.5 ns outside, 4.9 ns inside to the input register
+   * - output
+     - 4.35 ns outside, about 4.0 ns inside from the output register
+   * - APB
+     - 9 ns each way at 20 ns
+   * - inverter request and result
+     - one cycle of transport each way, up to 1.9 mm
+   * - latency
+     - 16 cycles, fixed
