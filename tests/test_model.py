@@ -158,10 +158,10 @@ def test_inverter_exponents_fit_seven_bits():
 
 
 def test_inverter_exponents_in_stated_range():
-    print("inverse exponents of states that are not near-singular lie between -40 and 2")
+    print("inverse exponents of states that are not near-singular lie between -52 and 0")
     low, high = exponent_extremes()
     print(f"  exponents seen from {low} to {high}")
-    assert -40 <= low and high <= 2
+    assert -52 <= low and high <= 0
 
 
 def exponent_extremes():
