@@ -360,7 +360,8 @@ Pipeline
 --------
 
 Edge numbers count core clock edges after the edge that registers the sample
-at edge 0.
+at edge 0. The work of a row is done in the cycle before its edge, and its
+result is registered at that edge.
 
 .. list-table::
    :header-rows: 1
@@ -370,29 +371,33 @@ at edge 0.
    * - 0
      - input register at the west edge
    * - 1
-     - bin compare and lane state; on a fetch, the state and threshold macros of the bin's bank take the read address
+     - bin compare, dwell and quiet counters, lane state; on a fetch the state and threshold macros of the bin's bank take the read address
    * - 2
      - read data registered straight from the macro pins
    * - 3
-     - bank select, test residuals, inverter request registered at the inverter
+     - bank select, visit context (entry state and threshold), test residuals, inverter request registered at the inverter
    * - 4 to 6
-     - inverter slot
+     - inverter slot, one lane per cycle in rotation
+   * - 4 to 9
+     - ratio divider, two quotient bits per stage
    * - 4 to 11
-     - inverter stages, residual products and their normalization, ratio divider
+     - inverter, five stages; inverse registered at the lane at 9 to 11
+   * - 11
+     - residual products, each in two parts
    * - 12
-     - visit context (inverse terms, threshold, entry count, near-singular) switches with the first sample of the visit
+     - products summed and normalized; inverse terms switch with the first sample of the visit
    * - 13
      - term products
    * - 14
-     - q, score, threshold compare
+     - terms aligned and saturated; threshold, entry count and near-singular mark switch
    * - 15
-     - class; mean accumulators
+     - q16, score, threshold compare
    * - 16
-     - output register at the east edge; update products; write-back takes the means and count
+     - output register at the east edge; mean and count accumulators and dither step; write-back takes the means and count
    * - 17
-     - covariance accumulators
+     - update products
    * - 18
-     - write-back takes the covariance; macro write follows at edge 19
+     - covariance accumulators; write-back takes the covariance
    * - 19
      - macro write
 

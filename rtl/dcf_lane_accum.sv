@@ -1,0 +1,461 @@
+// Lane running estimate and write-back
+
+module dcf_lane_accum (
+  input  logic         clk,
+  input  logic         rst,
+  input  logic         test_scan_en,
+  input  logic [3:0]   shift,
+  input  logic [15:0]  init_var,
+  input  logic         sample_first,
+  input  logic         sample_update,
+  input  logic         visit_end,
+  input  logic         visit_short,
+  input  logic [11:0]  sample_normal,
+  input  logic [11:0]  sample_oblique,
+  input  logic [9:0]   sample_bin,
+  input  logic [19:0]  entry_mean_n,
+  input  logic [19:0]  entry_mean_o,
+  input  logic [23:0]  entry_var_n,
+  input  logic [23:0]  entry_var_o,
+  input  logic [24:0]  entry_cov,
+  input  logic [7:0]   entry_count,
+  input  logic [5:0]   entry_status,
+  input  logic         entry_near_singular,
+  output logic         wb_valid,
+  output logic [9:0]   wb_bin,
+  output logic [127:0] wb_word
+);
+
+  // value times 2**k, k from 1 to 8
+  function automatic logic [33:0] scale_up(input logic [33:0] value, input logic [3:0] k);
+    case (k)
+      4'd1:    scale_up = value << 1;
+      4'd2:    scale_up = value << 2;
+      4'd3:    scale_up = value << 3;
+      4'd4:    scale_up = value << 4;
+      4'd5:    scale_up = value << 5;
+      4'd6:    scale_up = value << 6;
+      4'd7:    scale_up = value << 7;
+      default: scale_up = value << 8;
+    endcase
+  endfunction
+
+  // value divided by 2**k, 25 bits kept
+  function automatic logic [24:0] scale_down(input logic [33:0] value, input logic [3:0] k);
+    case (k)
+      4'd1:    scale_down = 25'(value >> 1);
+      4'd2:    scale_down = 25'(value >> 2);
+      4'd3:    scale_down = 25'(value >> 3);
+      4'd4:    scale_down = 25'(value >> 4);
+      4'd5:    scale_down = 25'(value >> 5);
+      4'd6:    scale_down = 25'(value >> 6);
+      4'd7:    scale_down = 25'(value >> 7);
+      default: scale_down = 25'(value >> 8);
+    endcase
+  endfunction
+
+  // residual in 1/16 count as sign and 16-bit magnitude
+  function automatic logic [16:0] residual(input logic [11:0] x, input logic [19:0] mean);
+    logic [16:0] up;
+    logic [16:0] down;
+    up = 17'(($signed({2'b00, x, 8'h08}) - $signed({2'b00, mean})) >>> 4);
+    down = 17'(({2'b00, mean} - {2'b00, x, 8'h00} + 22'd7) >> 4);
+    if (!up[16]) residual = up;
+    else if (down[16]) residual = {1'b1, 16'hFFFF};
+    else residual = {1'b1, down[15:0]};
+  endfunction
+
+  // square of a 12-bit value from the folded partial products
+  function automatic logic [23:0] square(input logic [11:0] value);
+    square = 24'd0;
+    for (int i = 0; i < 12; i++) begin
+      square = square + (24'(value[i]) << (2 * i));
+      for (int j = i + 1; j < 12; j++) begin
+        square = square + (24'(value[i] & value[j]) << (i + j + 1));
+      end
+    end
+  endfunction
+
+  // Each step computes field + ((target - field + dither) >> k) as
+  // (target + dither + (field << k) - field) >> k, so that the loop holds a single
+  // carry-propagate adder. The result always lies inside the field's range when the
+  // field does, so the saturation of the update can never act and is left out.
+
+  // Step a mean. Target and dither join as x.dither, because the dither is below 256.
+  function automatic logic [19:0] mean_step(input logic [11:0] x, input logic [19:0] mean,
+                                           input logic [7:0] dither, input logic [3:0] k);
+    logic [33:0] a;
+    logic [33:0] b;
+    logic [33:0] c;
+    logic [33:0] total;
+    a = {14'd0, x, dither};
+    b = ~{14'd0, mean};
+    c = scale_up({14'd0, mean}, k);
+    total = (a ^ b ^ c) + {(a[32:0] & b[32:0]) | (a[32:0] & c[32:0]) | (b[32:0] & c[32:0]), 1'b1};
+    mean_step = 20'(scale_down(total, k));
+  endfunction
+
+  // Step a variance. The 1 that completes the negated field comes in dither_plus_one.
+  function automatic logic [23:0] var_step(input logic [23:0] product, input logic [23:0] variance,
+                                          input logic [8:0] dither_plus_one, input logic [3:0] k);
+    logic [33:0] a;
+    logic [33:0] b;
+    logic [33:0] c;
+    logic [33:0] d;
+    logic [33:0] sum1;
+    logic [33:0] carry1;
+    logic [33:0] total;
+    a = {10'd0, product};
+    b = ~{10'd0, variance};
+    c = scale_up({10'd0, variance}, k);
+    d = {25'd0, dither_plus_one};
+    sum1 = a ^ b ^ c;
+    carry1 = {(a[32:0] & b[32:0]) | (a[32:0] & c[32:0]) | (b[32:0] & c[32:0]), 1'b0};
+    total = (sum1 ^ carry1 ^ d)
+          + {(sum1[32:0] & carry1[32:0]) | (sum1[32:0] & d[32:0]) | (carry1[32:0] & d[32:0]), 1'b0};
+    var_step = 24'(scale_down(total, k));
+  endfunction
+
+  // Step the covariance. The product arrives as sign and magnitude, and the 1 that
+  // completes its negation takes the free carry bit.
+  function automatic logic [24:0] cov_step(input logic [24:0] magnitude, input logic negative,
+                                          input logic [24:0] covariance,
+                                          input logic [8:0] dither_plus_one, input logic [3:0] k);
+    logic [33:0] a;
+    logic [33:0] b;
+    logic [33:0] c;
+    logic [33:0] d;
+    logic [33:0] sum1;
+    logic [33:0] carry1;
+    logic [33:0] total;
+    a = {9'd0, magnitude} ^ {34{negative}};
+    b = ~{{9{covariance[24]}}, covariance};
+    c = scale_up({{9{covariance[24]}}, covariance}, k);
+    d = {25'd0, dither_plus_one};
+    sum1 = a ^ b ^ c;
+    carry1 = {(a[32:0] & b[32:0]) | (a[32:0] & c[32:0]) | (b[32:0] & c[32:0]), negative};
+    total = (sum1 ^ carry1 ^ d)
+          + {(sum1[32:0] & carry1[32:0]) | (sum1[32:0] & d[32:0]) | (carry1[32:0] & d[32:0]), 1'b0};
+    cov_step = scale_down(total, k);
+  endfunction
+
+  // carry controls to stages 16 and 17
+  logic first_16;
+  logic update_16;
+  logic end_16;
+  logic first_17;
+  logic update_17;
+  logic end_17;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      first_16 <= 1'b0;
+      update_16 <= 1'b0;
+      end_16 <= 1'b0;
+      first_17 <= 1'b0;
+      update_17 <= 1'b0;
+      end_17 <= 1'b0;
+    end else begin
+      first_16 <= sample_first;
+      update_16 <= sample_update;
+      end_16 <= visit_end;
+      first_17 <= first_16;
+      update_17 <= update_16;
+      end_17 <= end_16;
+    end
+  end
+
+  // step the dither register
+  logic        lfsr_clk;
+  logic [15:0] lfsr_q;
+  logic [7:0]  dither_mask;
+  logic [7:0]  dither_a;
+  logic [7:0]  dither_b;
+
+  dcf_clock_gate u_lfsr_gate (
+    .clk(clk),
+    .enable(sample_update || rst),
+    .test_enable(test_scan_en),
+    .gated_clk(lfsr_clk)
+  );
+
+  always_ff @(posedge lfsr_clk) begin
+    if (rst) lfsr_q <= 16'hACE1;
+    else lfsr_q <= {lfsr_q[0] ^ lfsr_q[2] ^ lfsr_q[3] ^ lfsr_q[5], lfsr_q[15:1]};
+  end
+
+  assign dither_mask = 8'hFF >> (4'd8 - shift);
+  assign dither_a = lfsr_q[7:0] & dither_mask;
+  assign dither_b = lfsr_q[15:8] & dither_mask;
+
+  // pick the fetched state for a visit's first sample
+  logic [19:0] mean_n_q;
+  logic [19:0] mean_o_q;
+  logic [7:0]  count_q;
+  logic [19:0] base_mean_n;
+  logic [19:0] base_mean_o;
+  logic [7:0]  base_count;
+  logic        empty;
+
+  assign base_mean_n = sample_first ? entry_mean_n : mean_n_q;
+  assign base_mean_o = sample_first ? entry_mean_o : mean_o_q;
+  assign base_count = sample_first ? entry_count : count_q;
+  assign empty = (base_count == 8'd0);
+
+  // update, load or hold the means and count
+  logic [19:0] next_mean_n;
+  logic [19:0] next_mean_o;
+  logic [7:0]  next_count;
+
+  always_comb begin
+    next_mean_n = base_mean_n;
+    next_mean_o = base_mean_o;
+    next_count = base_count;
+    if (sample_update) begin
+      if (empty) begin
+        next_mean_n = {sample_normal, 8'h00};
+        next_mean_o = {sample_oblique, 8'h00};
+      end else begin
+        next_mean_n = mean_step(sample_normal, base_mean_n, dither_a, shift);
+        next_mean_o = mean_step(sample_oblique, base_mean_o, dither_b, shift);
+      end
+      if (base_count != 8'hFF) next_count = base_count + 8'd1;
+    end
+  end
+
+  logic mean_clk;
+
+  dcf_clock_gate u_mean_gate (
+    .clk(clk),
+    .enable(sample_update || sample_first),
+    .test_enable(test_scan_en),
+    .gated_clk(mean_clk)
+  );
+
+  always_ff @(posedge mean_clk) begin
+    mean_n_q <= next_mean_n;
+    mean_o_q <= next_mean_o;
+    count_q <= next_count;
+  end
+
+  // take residuals against the running means
+  logic [16:0] update_residual_n;
+  logic [16:0] update_residual_o;
+  logic        large_n;
+  logic        large_o;
+
+  assign update_residual_n = residual(sample_normal, base_mean_n);
+  assign update_residual_o = residual(sample_oblique, base_mean_o);
+  assign large_n = (update_residual_n[15:12] != 4'd0);
+  assign large_o = (update_residual_o[15:12] != 4'd0);
+
+  // A product saturates once a magnitude reaches 4096, so each square needs 12 bits and
+  // the cross product needs the smaller magnitude in 12 bits times the larger in 16.
+  logic        residual_clk;
+  logic [11:0] square_in_n;
+  logic [11:0] square_in_o;
+  logic        saturate_n;
+  logic        saturate_o;
+  logic [11:0] cross_small;
+  logic [15:0] cross_large;
+  logic        cross_saturate;
+  logic        cross_negative;
+  logic [8:0]  dither_a_16;
+  logic [8:0]  dither_b_16;
+  logic        empty_16;
+
+  dcf_clock_gate u_residual_gate (
+    .clk(clk),
+    .enable(sample_update),
+    .test_enable(test_scan_en),
+    .gated_clk(residual_clk)
+  );
+
+  always_ff @(posedge residual_clk) begin
+    square_in_n <= update_residual_n[11:0];
+    square_in_o <= update_residual_o[11:0];
+    saturate_n <= large_n;
+    saturate_o <= large_o;
+    cross_small <= large_n ? update_residual_o[11:0] : update_residual_n[11:0];
+    cross_large <= large_n ? update_residual_n[15:0] : update_residual_o[15:0];
+    cross_saturate <= large_n && large_o;
+    cross_negative <= update_residual_n[16] ^ update_residual_o[16];
+    dither_a_16 <= {1'b0, dither_a} + 9'd1;
+    dither_b_16 <= {1'b0, dither_b} + 9'd1;
+    empty_16 <= empty;
+  end
+
+  // form the saturated update products
+  logic [27:0] product_cross;
+  logic [24:0] cross_magnitude;
+
+  assign product_cross = cross_small * cross_large;
+
+  always_comb begin
+    if (cross_saturate || product_cross[27:25] != 3'd0
+        || (product_cross[24] && (product_cross[23:0] != 24'd0 || !cross_negative)))
+      cross_magnitude = cross_negative ? 25'h1000000 : 25'h0FFFFFF;
+    else
+      cross_magnitude = product_cross[24:0];
+  end
+
+  logic        product_clk;
+  logic [23:0] product_nn_17;
+  logic [23:0] product_oo_17;
+  logic [24:0] product_no_17;
+  logic        product_negative_17;
+  logic [8:0]  dither_a_17;
+  logic [8:0]  dither_b_17;
+  logic        empty_17;
+
+  dcf_clock_gate u_product_gate (
+    .clk(clk),
+    .enable(update_16),
+    .test_enable(test_scan_en),
+    .gated_clk(product_clk)
+  );
+
+  always_ff @(posedge product_clk) begin
+    product_nn_17 <= saturate_n ? 24'hFFFFFF : square(square_in_n);
+    product_oo_17 <= saturate_o ? 24'hFFFFFF : square(square_in_o);
+    product_no_17 <= cross_magnitude;
+    product_negative_17 <= cross_negative;
+    dither_a_17 <= dither_a_16;
+    dither_b_17 <= dither_b_16;
+    empty_17 <= empty_16;
+  end
+
+  // pick the fetched state for a visit's first sample
+  logic [23:0] var_n_q;
+  logic [23:0] var_o_q;
+  logic [24:0] cov_q;
+  logic [23:0] base_var_n;
+  logic [23:0] base_var_o;
+  logic [24:0] base_cov;
+
+  assign base_var_n = first_17 ? entry_var_n : var_n_q;
+  assign base_var_o = first_17 ? entry_var_o : var_o_q;
+  assign base_cov = first_17 ? entry_cov : cov_q;
+
+  // update, load or hold the covariance
+  logic [23:0] next_var_n;
+  logic [23:0] next_var_o;
+  logic [24:0] next_cov;
+
+  always_comb begin
+    next_var_n = base_var_n;
+    next_var_o = base_var_o;
+    next_cov = base_cov;
+    if (update_17) begin
+      if (empty_17) begin
+        next_var_n = {4'd0, init_var, 4'd0};
+        next_var_o = {4'd0, init_var, 4'd0};
+        next_cov = 25'd0;
+      end else begin
+        next_var_n = var_step(product_nn_17, base_var_n, dither_a_17, shift);
+        next_var_o = var_step(product_oo_17, base_var_o, dither_b_17, shift);
+        next_cov = cov_step(product_no_17, product_negative_17, base_cov, dither_a_17, shift);
+      end
+    end
+  end
+
+  logic cov_clk;
+
+  dcf_clock_gate u_cov_gate (
+    .clk(clk),
+    .enable(update_17 || first_17),
+    .test_enable(test_scan_en),
+    .gated_clk(cov_clk)
+  );
+
+  always_ff @(posedge cov_clk) begin
+    var_n_q <= next_var_n;
+    var_o_q <= next_var_o;
+    cov_q <= next_cov;
+  end
+
+  // take the visit bin and status
+  logic       visit_clk;
+  logic [9:0] visit_bin;
+  logic [6:0] visit_status;
+
+  dcf_clock_gate u_visit_gate (
+    .clk(clk),
+    .enable(sample_first),
+    .test_enable(test_scan_en),
+    .gated_clk(visit_clk)
+  );
+
+  always_ff @(posedge visit_clk) begin
+    visit_bin <= sample_bin;
+    visit_status <= {entry_status, entry_near_singular};
+  end
+
+  // Snapshot the means when the visit's end reaches the mean stage, before the next visit
+  // loads them, and delay them two cycles to meet the covariance. Write-backs of
+  // consecutive visits can be one cycle apart, so a single holding register is not enough.
+  logic        snapshot_clk;
+  logic [19:0] snapshot_mean_n;
+  logic [19:0] snapshot_mean_o;
+  logic [7:0]  snapshot_count;
+  logic [9:0]  snapshot_bin;
+  logic [6:0]  snapshot_status;
+
+  dcf_clock_gate u_snapshot_gate (
+    .clk(clk),
+    .enable(visit_end),
+    .test_enable(test_scan_en),
+    .gated_clk(snapshot_clk)
+  );
+
+  always_ff @(posedge snapshot_clk) begin
+    snapshot_mean_n <= mean_n_q;
+    snapshot_mean_o <= mean_o_q;
+    snapshot_count <= count_q;
+    snapshot_bin <= visit_bin;
+    snapshot_status <= {visit_status[6:2], visit_status[1] | visit_short, visit_status[0]};
+  end
+
+  logic        delay_clk;
+  logic [19:0] delay_mean_n;
+  logic [19:0] delay_mean_o;
+  logic [7:0]  delay_count;
+  logic [9:0]  delay_bin;
+  logic [6:0]  delay_status;
+
+  dcf_clock_gate u_delay_gate (
+    .clk(clk),
+    .enable(end_16),
+    .test_enable(test_scan_en),
+    .gated_clk(delay_clk)
+  );
+
+  always_ff @(posedge delay_clk) begin
+    delay_mean_n <= snapshot_mean_n;
+    delay_mean_o <= snapshot_mean_o;
+    delay_count <= snapshot_count;
+    delay_bin <= snapshot_bin;
+    delay_status <= snapshot_status;
+  end
+
+  // take the covariance before the next visit loads it
+  logic wb_clk;
+
+  dcf_clock_gate u_wb_gate (
+    .clk(clk),
+    .enable(end_17),
+    .test_enable(test_scan_en),
+    .gated_clk(wb_clk)
+  );
+
+  always_ff @(posedge wb_clk) begin
+    wb_bin <= delay_bin;
+    wb_word <= {delay_status, delay_count, cov_q, var_o_q, var_n_q, delay_mean_o, delay_mean_n};
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) wb_valid <= 1'b0;
+    else wb_valid <= end_17;
+  end
+
+endmodule
