@@ -184,7 +184,10 @@ APB access
 
 The port is APB3 with wait states. Every access to a register crosses into the
 core domain and back, so ``apb_pready`` rises 4 to 8 apb_clk cycles after the
-access phase starts. The access ends with ``apb_pslverr`` high, and has no
+access phase starts. The first access after an APB reset can take up to 14
+cycles, because the APB side waits until the core has dropped the acknowledge
+of an access that the reset cut short. The first access after a core reset
+waits until the core-in-reset flag has cleared and then completes normally. The access ends with ``apb_pslverr`` high, and has no
 effect, in these cases:
 
 - the address is not in the register map, or a read-only register is written;
@@ -290,8 +293,9 @@ THR_INDEX and THR_DATA
    and then advances the bin index by one, from 1023 to 0, so that you can
    load a lane's 1,024 thresholds with one THR_INDEX write and 1,024 data
    writes. A read of THR_DATA returns the threshold of the selected bin and
-   leaves the index. Lane 3 and any THR_DATA access while BIST or the clear
-   runs end with PSLVERR. A new threshold applies from the bin's next fetched
+   leaves the index. A THR_INDEX write with lane 3 is stored, and the THR_DATA
+   accesses that follow end with PSLVERR, as does any THR_DATA access while
+   BIST or the clear runs. A new threshold applies from the bin's next fetched
    visit.
 
 STATE_INDEX and STATE_DATA
