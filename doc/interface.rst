@@ -186,8 +186,9 @@ The port is APB3 with wait states. Every access to a register crosses into the
 core domain and back, so ``apb_pready`` rises 4 to 8 apb_clk cycles after the
 access phase starts. The first access after an APB reset can take up to 14
 cycles, because the APB side waits until the core has dropped the acknowledge
-of an access that the reset cut short. The first access after a core reset
-waits until the core-in-reset flag has cleared and then completes normally. The access ends with ``apb_pslverr`` high, and has no
+of an access that the reset cut short. An access that meets a core reset
+ends within 12 cycles, and the first access after a core reset waits until the
+core-in-reset flag has cleared and then completes normally. The access ends with ``apb_pslverr`` high, and has no
 effect, in these cases:
 
 - the address is not in the register map, or a read-only register is written;

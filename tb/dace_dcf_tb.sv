@@ -42,6 +42,8 @@ module dace_dcf_tb;
   localparam int  APB_TIMEOUT   = 200;
   localparam int  APB_MIN_WAITS = 4;
   localparam int  APB_MAX_WAITS = 8;
+  localparam int  APB_MAX_WAITS_CORE_RESET = 12;
+  localparam int  APB_MAX_WAITS_APB_RESET = 14;
 
   // APB access outcome
   localparam int DONE    = 0;
@@ -127,12 +129,14 @@ module dace_dcf_tb;
   bit      apb_monitor_on;
   bit      strict_results;
   bit      measure_throughput;
-  realtime last_reset_fall;
-  realtime last_reset_release;
+  realtime core_fall;
+  realtime core_release;
+  bit      apb_fresh;
 
   // core_rst_n low intervals, in core edges
   int low_first[$];
   int low_last[$];
+  bit low_bypass[$];
 
   // expected results, per lane
   typedef struct packed {
@@ -319,6 +323,7 @@ module dace_dcf_tb;
       else begin
         low_first.push_back(cycle);
         low_last.push_back(cycle);
+        low_bypass.push_back(test_mode);
       end
     end
   end
@@ -331,6 +336,12 @@ module dace_dcf_tb;
     fate = 0;
     for (int k = low_first.size() - 1; k >= 0; k--) begin
       if (low_last[k] < taken - 40) break;
+      // In test mode the reset follows the pin, so the edges where it was low
+      // drop exactly the samples whose results would leave from then on.
+      if (low_bypass[k]) begin
+        if (taken >= low_first[k] - LATENCY && taken <= low_last[k]) return 1;
+        continue;
+      end
       if (low_last[k] >= taken - 6 && low_first[k] <= taken + LATENCY) fate = 2;
       lo = (low_first[k] > taken - 3) ? low_first[k] : taken - 3;
       hi = (low_last[k] < taken + 12) ? low_last[k] : taken + 12;
@@ -564,12 +575,15 @@ module dace_dcf_tb;
   task automatic pulse_reset(input int which, input real extra_ns);
     if (which & 1) core_rst_n = 1'b0;
     if (which & 2) apb_rst_n = 1'b0;
-    last_reset_fall = $realtime;
-    if (which & 1) known_after_reset = 1;
+    if (which & 1) begin
+      known_after_reset = 1;
+      core_fall = $realtime;
+    end
     #(reset_min_ns + extra_ns);
     if (which & 1) core_rst_n = 1'b1;
     if (which & 2) apb_rst_n = 1'b1;
-    last_reset_release = $realtime;
+    if (which & 1) core_release = $realtime;
+    if (which & 2) apb_fresh = 1;
   endtask
 
   // lets the synchronized resets and the core-in-reset flag settle
@@ -580,10 +594,20 @@ module dace_dcf_tb;
   // ---------------------------------------------------------------------
   // APB master
 
-  // the wait window holds at the nominal clocks, away from resets
-  function automatic bit wait_bound_applies(input realtime start);
-    return period_ns >= 8.60 && period_ns <= 8.80 && core_rst_n && apb_rst_n &&
-           last_reset_fall < start && start - last_reset_release > 400.0;
+  // Longest wait of an access set up at start and ending now. The first access
+  // after an APB reset waits for the acknowledge of a cut access to fall. The
+  // core-in-reset flag can end an access, or restart it as it clears, so an access
+  // that meets a core reset, up to the flag's release, may take up to 4 cycles more.
+  // The limits hold at the nominal clocks; the minimum holds at any clocks.
+  function automatic int wait_limit(input realtime start);
+    realtime flag_clear;
+    bit meets_core_reset;
+    if (period_ns < 8.60 || period_ns > 8.80) return APB_TIMEOUT;
+    if (apb_fresh) return APB_MAX_WAITS_APB_RESET;
+    flag_clear = core_release + 3.0 * period_ns + 4.0 * APB_PERIOD_NS;
+    meets_core_reset = $realtime >= core_fall && (core_fall > core_release || start <= flag_clear);
+    if (meets_core_reset) return APB_MAX_WAITS_CORE_RESET;
+    return APB_MAX_WAITS;
   endfunction
 
   // Every access goes through the one master process below. Timed tasks are
@@ -677,9 +701,10 @@ module dace_dcf_tb;
 
     if (apb_rsp_status == HUNG)
       fail($sformatf("APB %s of %s hung: no apb_pready in %0d cycles", direction(apb_req_write), reg_name(apb_req_addr), APB_TIMEOUT));
-    if (apb_rsp_status == DONE && (waits < APB_MIN_WAITS || waits > APB_MAX_WAITS) && wait_bound_applies(start))
-      fail($sformatf("APB %s of %s took %0d wait cycles, outside %0d to %0d", direction(apb_req_write), reg_name(apb_req_addr),
-                     waits, APB_MIN_WAITS, APB_MAX_WAITS));
+    if (apb_rsp_status == DONE && (waits < APB_MIN_WAITS || waits > wait_limit(start)))
+      fail($sformatf("APB %s of %s ended %s after %0d wait cycles, outside %0d to %0d", direction(apb_req_write),
+                     reg_name(apb_req_addr), response(apb_rsp_err), waits, APB_MIN_WAITS, wait_limit(start)));
+    if (apb_rsp_status == DONE) apb_fresh = 0;
   endtask
 
   task automatic apb_check();
@@ -1750,9 +1775,54 @@ module dace_dcf_tb;
       end
     join
     settle();
+
+    note("registers, the clear and a stream in test mode");
+    check_defaults();
+    write_reg(lane_config(1), 32'h0022_1105, 0);
+    write_reg(init_var(1), 32'h0000_0777, 0);
+    read_reg(lane_config(1), 32'h0022_1105, '1, 0);
+    read_reg(init_var(1), 32'h0000_0777, '1, 0);
+    write_reg(lane_config(1), LANE_CONFIG_RESET, 0);
+    write_reg(init_var(1), INIT_VAR_RESET, 0);
+    clear_memories();
+    write_reg(LANE_ENABLE, 32'h7, 0);
+    known_density = 100;
+    known_begin(3'b111);
+    strict_results = 1;
+    fork
+      known_stream(0);
+      begin
+        idle_cycles(300);
+        note("core reset in test mode, with no synchronizer delay");
+        #(0.29 * period_ns);
+        pulse_reset(1, 0.0);
+        idle_cycles(100);
+        known_stop = 1;
+      end
+    join
+    drain(40, "stream across the core reset in test mode");
+    strict_results = 0;
+    known_density = 90;
+    settle();
+    check_defaults();
+    write_reg(init_var(0), 32'h0000_0123, 0);
+    read_reg(init_var(0), 32'h0000_0123, '1, 0);
+    write_reg(init_var(0), INIT_VAR_RESET, 0);
+
+    note("back to functional mode");
     test_mode = 1'b0;
     settle();
     check_defaults();
+    clear_memories();
+    write_reg(LANE_ENABLE, 32'h7, 0);
+    known_begin(3'b111);
+    strict_results = 1;
+    known_stream(300);
+    drain(40, "stream after test mode");
+    strict_results = 0;
+    read_reg(DWELL_ERROR, 0, '1, 0);
+    write_reg(LANE_ENABLE, 32'h0, 0);
+    wait_idle();
   endtask
 
   // ---------------------------------------------------------------------
@@ -1860,11 +1930,12 @@ module dace_dcf_tb;
     join_none
 
     // both resets at their minimum length
-    last_reset_fall = 0.0;
+    core_fall = 0.0;
     #(reset_min_ns);
     core_rst_n = 1'b1;
     apb_rst_n = 1'b1;
-    last_reset_release = $realtime;
+    core_release = $realtime;
+    apb_fresh = 1;
     @(negedge core_clk);
     core_monitor_on = 1;
     @(negedge apb_clk);

@@ -244,6 +244,43 @@ def probe(bin, target_q, angle, fallback, rng):
     return make
 
 
+def inverse_probe(bin, target_q, angle, seen):
+    """A sample with q about target_q against the bin's entry state along a ray from its
+    mean, the mean itself for target 0, or the ray's end when target_q lies beyond it.
+    Notes the bit lengths of the entry terms that the inverter sees."""
+    def make(lane):
+        entry = lane.state(bin)
+        inverse = dcf.invert(entry.var_n, entry.var_o, entry.cov_no)
+        if inverse.near_singular or entry.count < lane.min_count:
+            raise RuntimeError(f"bin {bin:#x} is not tested: {entry}")
+        seen.add((entry.var_n.bit_length(), entry.var_o.bit_length(), abs(entry.cov_no).bit_length()))
+        base_n = (entry.mean_n + 128) >> 8
+        base_o = (entry.mean_o + 128) >> 8
+
+        def at(step):
+            normal = dcf.clamp(base_n + round(step * math.cos(angle)), 0, 4095)
+            oblique = dcf.clamp(base_o + round(step * math.sin(angle)), 0, 4095)
+            q16 = dcf.statistic(inverse, dcf.res16(normal, entry.mean_n), dcf.res16(oblique, entry.mean_o))
+            return normal, oblique, q16
+
+        if target_q == 0:
+            return base_n, base_o, bin, 0
+        # bisect between the last step below the target and the first above it
+        low, high = 0, 1
+        while high < 4096 and at(high)[2] < target_q * 16:
+            low, high = high, high * 2
+        high = min(high, 4096)
+        while high - low > 1:
+            middle = (low + high) // 2
+            if at(middle)[2] < target_q * 16:
+                low = middle
+            else:
+                high = middle
+        normal, oblique, _ = at(high)
+        return normal, oblique, bin, 0
+    return make
+
+
 def ratio_probe(bin, ratio, excess, fallback, rng):
     """A sample with the given ratio and a normal excess of about excess counts."""
     def make(lane):
@@ -480,6 +517,41 @@ def revisit():
                       (2, 0x3FF), (2, 0x000)):
         vectors.check_state(lane, bin)
     vectors.read(DWELL_ERROR)
+
+    vectors.comment("state reads after a threshold write leave every threshold of the lane")
+    spares = (0x00D, 0x117, 0x002)
+    for lane, plan in enumerate(lanes):
+        vectors.write(THR_INDEX, lane << 16 | spares[lane], err=0)
+        vectors.write(THR_DATA, 0x0F00 + lane, err=0)
+        for bin in plan["thresholds"]:
+            vectors.check_state(lane, bin)
+        for bin in [*plan["thresholds"], spares[lane]]:
+            vectors.write(THR_INDEX, lane << 16 | bin, err=0)
+            vectors.read(THR_DATA)
+
+    vectors.comment("revisits whose probes depend on the thresholds")
+    vectors.enable(ALL_LANES)
+    streams = []
+    for lane in range(dcf.LANES):
+        bins = list(lanes[lane]["thresholds"])
+        stream = visit(rng, 0x200, dcf.MIN_DWELL, constant(2048, 2048))
+        for bin in tour(rng, bins, 12):
+            stream += probed(lane, bin, dcf.MIN_DWELL)
+        streams.append(stream)
+    vectors.run(streams)
+    vectors.enable(0)
+    vectors.wait_idle(ALL_LANES)
+    vectors.read(DWELL_ERROR)
+
+    # The write must be the last access of each lane before the clear.
+    vectors.comment("the clear erases the threshold written last on each lane")
+    for lane in range(dcf.LANES):
+        vectors.write(THR_INDEX, lane << 16 | 0x3A0 + lane, err=0)
+        vectors.write(THR_DATA, 0xA5A0 + lane, err=0)
+    vectors.clear()
+    for lane in range(dcf.LANES):
+        vectors.write(THR_INDEX, lane << 16 | 0x3A0 + lane, err=0)
+        vectors.read(THR_DATA)
     return vectors
 
 
@@ -579,7 +651,168 @@ def detect():
     for lane, bin in ((0, 0x020), (0, 0x021), (0, 0x022), (0, 0x023), (1, 0x100), (2, 0x2C0)):
         vectors.check_state(lane, bin)
     vectors.read(DWELL_ERROR)
+
+    inverse_lengths(vectors)
     return vectors
+
+
+# Each bin is loaded with one sample, moved by one update and then tested, so that
+# the inverter sees var_n, var_o and |cov_no| of every bit length from 5 to 24.
+# Lanes 0 and 2 (k 8, loaded variance 1/16 count squared) cover the short lengths,
+# lane 1 (k 1) the long ones. An entry (dn, do) gives the update's offsets from the
+# loaded sample, an entry (field, length) asks for a state with that field's length
+# whose determinant carries.
+INVERSE_PLANS = (
+    (8, 0x0001, [(3, 6), (6, 6), (9, 9), (13, 13), (55, 3), (78, 5), (110, 6), (157, 7),
+                 (221, 8), (300, 2), ("var_n", 6), ("var_n", 8), ("var_n", 10)]),
+    (1, 0x3000, [(5, 5), (6, 7), (8, 9), (12, 12), (16, 18), (24, 24), (32, 36), (48, 48),
+                 (64, 72), (96, 96), (140, -140), (200, 200), (300, 7), (7, 300), (300, -300)]),
+    (8, 0x0001, [(19, 19), (27, 24), (44, 40), (3, 55), (5, 78), (6, 110), (7, 157), (8, 221),
+                 (2, 300), ("var_o", 6), ("var_o", 8), ("var_o", 10)]),
+)
+INVERSE_BIN = 0x300
+INVERSE_THRESHOLD = 0x0190
+INVERSE_TARGETS = (0, 3, 12, 24, 25, 26, 60, 150, 400, 900, 2000, 3500)
+CARRY_TARGETS = (300, 600, 1000, 1500, 2000, 2500, 3000, 3500)
+EDGE_EXCLUSION = 0x4
+
+
+def determinant_carries(a, b, c):
+    """True when the inverter's aligned cross term is odd and one unit more in the
+    determinant changes its reciprocal, so that a one-bit error in the alignment of
+    a, b or c shows in the inverse terms."""
+    if c == 0:
+        return False
+    ma, ea = dcf.norm12(a)
+    mb, eb = dcf.norm12(b)
+    mc, ec = dcf.norm12(abs(c))
+    shift = ea + eb - 2 * ec
+    if shift < 0:
+        return False
+    cross = (mc * mc) >> shift
+    dm = ma * mb - cross
+    if cross & 1 == 0 or dm <= 0:
+        return False
+    return (2**23 - 1) // dcf.norm12(dm)[0] != (2**23 - 1) // dcf.norm12(dm + 1)[0]
+
+
+def plan_carry(entry, field, length, k, init_var, entry_lfsr, rng):
+    """Unflagged samples that take a loaded bin to the field at the given bit length with
+    a carrying determinant. The other channel first gets up to three full-scale updates,
+    because the carry needs that variance long when the field is short, then small
+    noise breaks the structure of the first updates, and a last sample is searched."""
+    for full_scale in range(4):
+        state = entry
+        lfsr = entry_lfsr
+        samples = []
+
+        def add(normal, oblique):
+            nonlocal state, lfsr
+            samples.append((normal, oblique))
+            state = dcf.update(state, normal, oblique, k, init_var, lfsr)
+            lfsr = dcf.lfsr_step(lfsr)
+
+        for n in range(full_scale):
+            step = 300 if n % 2 == 0 else -300
+            if field == "var_n":
+                add(state.mean_n >> 8, (state.mean_o >> 8) + step)
+            else:
+                add((state.mean_n >> 8) + step, state.mean_o >> 8)
+        for _ in range(8):
+            add((state.mean_n >> 8) + rng.randint(-2, 2), (state.mean_o >> 8) + rng.randint(-2, 2))
+
+        base_n = state.mean_n >> 8
+        base_o = state.mean_o >> 8
+
+        def moved(near, far):
+            dn, do = (near, far) if field == "var_n" else (far, near)
+            return base_n + dn, base_o + do
+
+        # the field's length follows the near offset alone
+        for near in range(-63, 64):
+            if getattr(dcf.update(state, *moved(near, 0), k, init_var, lfsr), field).bit_length() != length:
+                continue
+            for far in range(-2047, 2048):
+                last = dcf.update(state, *moved(near, far), k, init_var, lfsr)
+                if (determinant_carries(last.var_n, last.var_o, last.cov_no)
+                        and not dcf.invert(last.var_n, last.var_o, last.cov_no).near_singular):
+                    return samples + [moved(near, far)]
+    raise RuntimeError(f"no update gives {field} of {length} bits with a carrying determinant")
+
+
+def carry_visit(bin, field, length, rng):
+    """An update visit planned by its first sample from the lane's state and dither."""
+    plan = []
+    seed = rng.getrandbits(32)
+
+    def planned(index):
+        def make(lane):
+            if not plan:
+                samples = plan_carry(lane.state(bin), field, length, lane.k, lane.init_var, lane.lfsr,
+                                     random.Random(seed))
+                plan.extend((*sample, bin, 0) for sample in samples)
+                plan.extend([(*samples[-1], bin, EDGE_EXCLUSION)] * (dcf.MIN_DWELL - len(samples)))
+            return plan[index]
+        return make
+    return [planned(index) for index in range(dcf.MIN_DWELL)]
+
+
+def inverse_lengths(vectors):
+    rng = vectors.rng
+    vectors.comment("inverse terms at every bit length: k, init_var and thresholds")
+    for lane, (k, init_var, plan) in enumerate(INVERSE_PLANS):
+        vectors.configure(lane, k=k, min_count=2, boundary=0x80, init_var=init_var)
+        vectors.thresholds(lane, {INVERSE_BIN + n: INVERSE_THRESHOLD for n in range(len(plan))})
+    vectors.enable(ALL_LANES)
+
+    # A visit of one sample and 23 flagged ones gives a bin exactly one update.
+    def one_update(bin, sample):
+        return [(*sample, bin, 0)] + [(*sample, bin, EDGE_EXCLUSION)] * (dcf.MIN_DWELL - 1)
+
+    vectors.comment("load, one update, then a test visit of probes in sixteen directions")
+    seen = [set() for _ in range(dcf.LANES)]
+    streams = []
+    for lane, (k, init_var, plan) in enumerate(INVERSE_PLANS):
+        stream = visit(rng, 0x3F0, dcf.MIN_DWELL, constant(2048, 2048))
+        for n, entry in enumerate(plan):
+            if isinstance(entry[0], str):
+                stream += one_update(INVERSE_BIN + n, (2048, 2048))
+            else:
+                stream += one_update(INVERSE_BIN + n, (2048 - entry[0] // 2, 2048 - entry[1] // 2))
+        for n, entry in enumerate(plan):
+            bin = INVERSE_BIN + n
+            if isinstance(entry[0], str):
+                stream += carry_visit(bin, *entry, rng)
+            else:
+                dn, do = entry
+                stream += one_update(bin, (2048 - dn // 2 + dn, 2048 - do // 2 + do))
+        for n, entry in enumerate(plan):
+            if isinstance(entry[0], str):
+                probes = [(target, angle) for target in CARRY_TARGETS for angle in rng.sample(range(16), 3)]
+            else:
+                probes = [(target, angle) for target in INVERSE_TARGETS for angle in rng.sample(range(16), 2)]
+            for target, angle in probes:
+                stream.append(inverse_probe(INVERSE_BIN + n, target, angle * math.pi / 8, seen[lane]))
+        streams.append(stream)
+    vectors.run(streams)
+
+    lengths = {name: set() for name in ("var_n", "var_o", "cov_no")}
+    for lane_seen in seen:
+        for var_n, var_o, cov_no in lane_seen:
+            lengths["var_n"].add(var_n)
+            lengths["var_o"].add(var_o)
+            lengths["cov_no"].add(cov_no)
+    for name, found in lengths.items():
+        missing = sorted(set(range(5, 25)) - found)
+        if missing:
+            raise RuntimeError(f"inverter never sees {name} of bit lengths {missing}")
+
+    vectors.comment("disable, drain and read back a short and a long state word")
+    vectors.enable(0)
+    vectors.wait_idle(ALL_LANES)
+    vectors.check_state(0, INVERSE_BIN + 3)
+    vectors.check_state(1, INVERSE_BIN + 14)
+    vectors.read(DWELL_ERROR)
 
 
 def dwell():
