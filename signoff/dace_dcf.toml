@@ -31,3 +31,8 @@ hold = { test_scan_en = 0, test_mode = 0 }
 ports = ["test_scan_in*", "test_scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after synthesis, and the RTL ties the scan outputs low"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches where a scan chain passes from one clock's flops to the other's"

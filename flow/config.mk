@@ -1,0 +1,113 @@
+# dace-dcf flow settings
+
+export DESIGN_NAME = dace_dcf
+export DESIGN_NICKNAME = dace_dcf
+export PLATFORM = ihp-sg13g2
+
+export DCF_FLOW_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+export DCF_PROJECT_DIR := $(abspath $(DCF_FLOW_DIR)/..)
+export WORK_HOME ?= $(DCF_PROJECT_DIR)/build/flow
+export FLOW_VARIANT ?= base
+export NUM_CORES ?= 8
+
+# sources and constraints
+DESIGN_FILES := $(shell $(PYTHON_EXE) -c 'import json; print(" ".join(json.load(open("$(DCF_PROJECT_DIR)/design.json"))["files"]))')
+export VERILOG_FILES ?= $(addprefix $(DCF_PROJECT_DIR)/,$(DESIGN_FILES))
+export SYNTH_HDL_FRONTEND = slang
+export DCF_SDC_DIR = $(DCF_FLOW_DIR)/sdc
+
+# The flow constraints are the function ones with the scan enable free. Repair then buffers the enable
+# and, after the tree, mends the hold of the shift paths between flops.
+export SDC_FILE = $(DCF_SDC_DIR)/dace_dcf_flow.sdc
+
+# SRAM views from the PDK
+SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+SRAMS = RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_512x32_c2_bm_bist
+export ADDITIONAL_LEFS = $(foreach sram,$(SRAMS),$(SRAM_DIR)/lef/$(sram).lef)
+export ADDITIONAL_GDS = $(foreach sram,$(SRAMS),$(SRAM_DIR)/gds/$(sram).gds)
+export ADDITIONAL_LIBS = $(foreach sram,$(SRAMS),$(SRAM_DIR)/lib/$(sram)_slow_1p08V_125C.lib)
+
+# Timing repair works on both corners, so hold is mended where it binds.
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+                        $(foreach sram,$(SRAMS),$(SRAM_DIR)/lib/$(sram)_slow_1p08V_125C.lib)
+export FAST_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+                        $(foreach sram,$(SRAMS),$(SRAM_DIR)/lib/$(sram)_fast_1p32V_m55C.lib)
+
+# Synthesis maps at the slow corner, where the period has to close.
+export LIB_FILES = $(SLOW_LIB_FILES)
+
+# synthesis
+export SYNTH_HIERARCHICAL = 0
+export ABC_CLOCK_PERIOD_IN_PS = 8700
+
+# ABC's area script still maps to the period (map -D), then sizes and buffers for it.
+export ABC_AREA = 1
+
+# ABC leaves about one buffer per gate here (77,600 of 154,500 cells). The floorplan step removes them,
+# and repair_design buffers again after placement, against real wires.
+export REMOVE_ABC_BUFFERS = 1
+
+# floorplan size and bands
+export DCF_FLOORPLAN = $(DCF_FLOW_DIR)/floorplan.py
+export DCF_UTILIZATION = 0.53
+
+# Placement adds port, repair and scan buffers. The first placements of the full RTL grew the standard-cell
+# area by 6 to 10% over the synthesized netlist with its scan flops and ties. The upper figure keeps the
+# placed utilization at 53% or just below it.
+export DCF_PLACEMENT_GROWTH = 1.10
+export DCF_CHANNEL_UM = 170
+export DCF_BAND_GAP_UM = 20
+export DCF_WEST_COLUMN_UM = 500
+export DCF_MACRO_GAP_UM = 15
+export DCF_MACRO_KEEPOUT_UM = 10
+export DCF_DIE_MARGIN_UM = 10
+export DCF_PIN_PITCH_UM = 3.36
+export PRE_FLOORPLAN_TCL = $(DCF_FLOW_DIR)/scripts/floorplan_size.tcl
+export POST_FLOORPLAN_TCL = $(DCF_FLOW_DIR)/scripts/floorplan_place.tcl
+export TAPCELL_TCL = $(DCF_FLOW_DIR)/scripts/rows.tcl
+
+# routing layers and tracks
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = Metal5
+export MAKE_TRACKS = $(DCF_FLOW_DIR)/scripts/tracks.tcl
+export FASTROUTE_TCL = $(DCF_FLOW_DIR)/scripts/fastroute.tcl
+
+# power grid
+export PDN_TCL = $(DCF_FLOW_DIR)/scripts/pdn.tcl
+export POST_PDN_TCL = $(DCF_FLOW_DIR)/scripts/pdn_taps.tcl
+export DCF_M5_WIDTH_UM = 2.0
+export DCF_M5_PITCH_UM = 30
+export DCF_M5_OFFSET_UM = 8
+export DCF_TM1_WIDTH_UM = 8.0
+export DCF_TM1_PITCH_UM = 100
+export DCF_TM2_WIDTH_UM = 8.0
+export DCF_TM2_PITCH_UM = 100
+export DCF_TM2_OFFSET_UM = 40
+
+# scan
+export DCF_SCAN_CELLS = sg13g2_dfrbpq_1:sg13g2_sdfrbpq_1 sg13g2_dfrbpq_2:sg13g2_sdfrbpq_2 \
+                        sg13g2_dfrbp_1:sg13g2_sdfrbp_1 sg13g2_dfrbp_2:sg13g2_sdfrbp_2
+export DCF_SCAN_CHAINS = 8
+export DCF_SCAN_LOCKUP = sg13g2_dllrq_1
+export DCF_SCAN_TIE = sg13g2_tiehi L_HI
+
+# Inputs that may feed a synchronizer without a clock of their own: the asynchronous resets, and test_mode,
+# which is static.
+export DCF_UNCLOCKED_INPUTS = core_rst_n apb_rst_n test_mode
+
+# placement
+# Chains are stitched on the global placement, so that their ends lie where the cells end up.
+export POST_GLOBAL_PLACE_TCL = $(DCF_FLOW_DIR)/scripts/scan_stitch.tcl
+export POST_DETAIL_PLACE_TCL = $(DCF_FLOW_DIR)/scripts/place_post.tcl
+export PLACE_DENSITY = 0.62
+export SKIP_REPORT_METRICS = 1
+
+# clock tree
+# The Liberty fanout limit of 8 binds the tree too, so leaves take eight sinks at most.
+export CTS_CLUSTER_SIZE = 8
+export CTS_BUF_DISTANCE = 100
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(DCF_FLOW_DIR)/scripts/cts_post.tcl
+export HOLD_SLACK_MARGIN = 0.05
+

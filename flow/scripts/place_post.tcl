@@ -1,0 +1,4 @@
+# Placement wrap-up
+
+# Connect the supply pins of the cells that placement added, such as port and repair buffers.
+global_connect
