@@ -286,8 +286,8 @@ LANE_ENABLE
 LANE_CONFIG and INIT_VAR
    A shift k outside 1 to 8 ends with PSLVERR and leaves the register as it
    was. Change these registers only while the lane is idle. A change while the
-   lane has samples in flight applies to each sample from the cycle that the
-   core register changes, so one visit can see both values.
+   lane has samples in flight can reach a visit part way through, so one visit
+   can see both values.
 
 THR_INDEX and THR_DATA
    A write of THR_DATA stores bits 15:0 as the threshold of the selected bin

@@ -369,9 +369,9 @@ result is registered at that edge.
    * - Edge
      - Work
    * - 0
-     - input register at the west edge
+     - input register at the west edge, with the compare of the bin against the previous valid sample's bin
    * - 1
-     - bin compare, dwell and quiet counters, lane state; on a fetch the state and threshold macros of the bin's bank take the read address
+     - dwell and quiet counters, lane state; on a fetch the state and threshold macros of the bin's bank take the read address
    * - 2
      - read data registered straight from the macro pins
    * - 3
@@ -391,11 +391,11 @@ result is registered at that edge.
    * - 14
      - terms aligned and saturated; threshold, entry count and near-singular mark switch
    * - 15
-     - q16, score, threshold compare
+     - q16, score, threshold compare; update decision and the accumulators' selects
    * - 16
      - output register at the east edge; mean and count accumulators and dither step; write-back takes the means and count
    * - 17
-     - update products
+     - update products, with the dither added to the squares
    * - 18
      - covariance accumulators; write-back takes the covariance
    * - 19

@@ -82,19 +82,34 @@ module dcf_lane
     else enable_q <= enable;
   end
 
-  // hold sample controls, bit i at stage i
+  // Hold the sample controls, bit i at stage i. An eligible sample belongs to a fetched
+  // visit and has no flag set.
   logic [15:0] valid;
-  logic [15:1] first;
-  logic [15:1] fetched;
+  logic [14:1] first;
+  logic [14:1] eligible;
   logic [15:1] visit_end;
   logic [15:1] visit_early;
 
-  // compare bins and step the lane state at stage 1
-  logic       bin_known;
-  logic [9:0] last_bin;
+  // Compare the bin with the previous valid sample's before the input register, so that the
+  // fetch decision at the macro pins starts from flops. The input register still holds the
+  // previous valid sample here. A sample taken during reset leaves bin_known low.
+  logic bin_known;
+  logic new_visit;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      bin_known <= 1'b0;
+      new_visit <= 1'b0;
+    end else begin
+      bin_known <= bin_known || valid[0];
+      new_visit <= in_valid && (bin_known || valid[0]) && (in_bin != input_bin);
+    end
+  end
+
+  // step the lane state at stage 1
+  logic       fetch_ready;
   logic [4:0] dwell;
   logic [4:0] quiet;
-  logic       new_visit;
   logic       fetch;
   logic       take;
   logic       end_visit;
@@ -103,10 +118,11 @@ module dcf_lane
   logic [4:0] next_dwell;
   logic [4:0] next_quiet;
 
-  assign new_visit = valid[0] && bin_known && (input_bin != last_bin);
+  // fetch_ready is enable_q && (fetching ? dwell : quiet) == MinDwell, registered together
+  // with that state, so that a fetch reaches the macro pins through one gate.
+  assign fetch = new_visit && fetch_ready;
 
   always_comb begin
-    fetch = 1'b0;
     take = 1'b0;
     end_visit = 1'b0;
     end_early = 1'b0;
@@ -120,8 +136,7 @@ module dcf_lane
         next_quiet = {4'd0, valid[0]};
       end else if (new_visit) begin
         end_visit = 1'b1;
-        if (dwell == MinDwell) begin
-          fetch = 1'b1;
+        if (fetch_ready) begin
           take = 1'b1;
           next_dwell = 5'd1;
         end else begin
@@ -133,8 +148,7 @@ module dcf_lane
         take = 1'b1;
         if (dwell != MinDwell) next_dwell = dwell + 5'd1;
       end
-    end else if (enable_q && new_visit && quiet == MinDwell) begin
-      fetch = 1'b1;
+    end else if (fetch) begin
       take = 1'b1;
       next_fetching = 1'b1;
       next_dwell = 5'd1;
@@ -147,44 +161,31 @@ module dcf_lane
   always_ff @(posedge clk) begin
     if (rst) begin
       fetching <= 1'b0;
-      bin_known <= 1'b0;
       dwell <= 5'd0;
       quiet <= MinDwell;
+      fetch_ready <= 1'b0;
       dwell_error_set <= 1'b0;
     end else begin
       fetching <= next_fetching;
-      bin_known <= bin_known || valid[0];
       dwell <= next_dwell;
       quiet <= next_quiet;
+      fetch_ready <= enable && ((next_fetching ? next_dwell : next_quiet) == MinDwell);
       dwell_error_set <= end_early;
     end
-  end
-
-  logic last_bin_clk;
-
-  dcf_clock_gate u_last_bin_gate (
-    .clk(clk),
-    .enable(valid[0]),
-    .test_enable(test_scan_en),
-    .gated_clk(last_bin_clk)
-  );
-
-  always_ff @(posedge last_bin_clk) begin
-    last_bin <= input_bin;
   end
 
   // advance the sample controls
   always_ff @(posedge clk) begin
     if (rst) begin
       valid <= 16'd0;
-      first <= 15'd0;
-      fetched <= 15'd0;
+      first <= 14'd0;
+      eligible <= 14'd0;
       visit_end <= 15'd0;
       visit_early <= 15'd0;
     end else begin
       valid <= {valid[14:0], in_valid};
-      first <= {first[14:1], fetch};
-      fetched <= {fetched[14:1], take};
+      first <= {first[13:1], fetch};
+      eligible <= {eligible[13:1], take && (input_flags == 4'd0)};
       visit_end <= {visit_end[14:1], end_visit};
       visit_early <= {visit_early[14:1], end_early};
     end
@@ -196,22 +197,18 @@ module dcf_lane
     logic [11:0] normal_in;
     logic [11:0] oblique_in;
     logic [9:0]  bin_in;
-    logic        clean_in;
     logic [11:0] normal;
     logic [11:0] oblique;
     logic [9:0]  bin;
-    logic        clean;
 
     if (stage == 1) begin : g_first
       assign normal_in = input_normal;
       assign oblique_in = input_oblique;
       assign bin_in = input_bin;
-      assign clean_in = (input_flags == 4'd0);
     end else begin : g_next
       assign normal_in = g_data[stage-1].normal;
       assign oblique_in = g_data[stage-1].oblique;
       assign bin_in = g_data[stage-1].bin;
-      assign clean_in = g_data[stage-1].clean;
     end
 
     dcf_clock_gate u_gate (
@@ -225,7 +222,6 @@ module dcf_lane
       normal <= normal_in;
       oblique <= oblique_in;
       bin <= bin_in;
-      clean <= clean_in;
     end
   end
 
@@ -235,6 +231,8 @@ module dcf_lane
   logic [127:0] fetch_word;
   /* verilator lint_on UNUSEDSIGNAL */
   logic [15:0]  fetch_threshold;
+  logic [39:0]  even_means;
+  logic [39:0]  odd_means;
   logic         wb_valid;
   logic [9:0]   wb_bin;
   logic [127:0] wb_word;
@@ -248,6 +246,8 @@ module dcf_lane
     .word_bank(g_data[2].bin[0]),
     .fetch_word(fetch_word),
     .fetch_threshold(fetch_threshold),
+    .even_means(even_means),
+    .odd_means(odd_means),
     .wb_valid(wb_valid),
     .wb_bin(wb_bin),
     .wb_word(wb_word),
@@ -299,12 +299,33 @@ module dcf_lane
     context_threshold <= fetch_threshold;
   end
 
-  // select entry means for stage 2
+  // Select the entry means for stage 2 with one-hot selects registered at edge 2, one set
+  // for each mean, so that neither the bank bit nor the first-sample bit drives the bus.
+  logic        mean_n_even;
+  logic        mean_n_odd;
+  logic        mean_n_context;
+  logic        mean_o_even;
+  logic        mean_o_odd;
+  logic        mean_o_context;
   logic [19:0] stage2_mean_n;
   logic [19:0] stage2_mean_o;
 
-  assign stage2_mean_n = first[2] ? fetch_word[19:0] : context_mean_n;
-  assign stage2_mean_o = first[2] ? fetch_word[39:20] : context_mean_o;
+  (* keep *)
+  always_ff @(posedge clk) begin
+    mean_n_even <= first[1] && !g_data[1].bin[0];
+    mean_n_odd <= first[1] && g_data[1].bin[0];
+    mean_n_context <= !first[1];
+    mean_o_even <= first[1] && !g_data[1].bin[0];
+    mean_o_odd <= first[1] && g_data[1].bin[0];
+    mean_o_context <= !first[1];
+  end
+
+  assign stage2_mean_n = ({20{mean_n_even}} & even_means[19:0])
+                       | ({20{mean_n_odd}} & odd_means[19:0])
+                       | ({20{mean_n_context}} & context_mean_n);
+  assign stage2_mean_o = ({20{mean_o_even}} & even_means[39:20])
+                       | ({20{mean_o_odd}} & odd_means[39:20])
+                       | ({20{mean_o_context}} & context_mean_o);
 
   // request the inverse from the read registers
   assign inv_req_valid = first[2];
@@ -319,6 +340,7 @@ module dcf_lane
   logic        negative_o;
   logic        visit_near_singular;
   logic        tested;
+  logic        detect_next;
   logic        detect;
   logic [11:0] score;
 
@@ -335,7 +357,7 @@ module dcf_lane
     .inv_rsp(inv_rsp),
     .first_at_11(first[11]),
     .entry_count(context_count),
-    .testable_at_12(fetched[12] && g_data[12].clean),
+    .testable_at_12(eligible[12]),
     .first_at_13(first[13]),
     .entry_threshold(context_threshold),
     .magnitude_n(magnitude_n),
@@ -344,6 +366,7 @@ module dcf_lane
     .negative_o(negative_o),
     .visit_near_singular(visit_near_singular),
     .tested(tested),
+    .detect_next(detect_next),
     .detect(detect),
     .score(score)
   );
@@ -378,8 +401,8 @@ module dcf_lane
     .test_scan_en(test_scan_en),
     .shift(shift),
     .init_var(init_var),
-    .sample_first(first[15]),
-    .sample_update(fetched[15] && g_data[15].clean && !detect),
+    .first_at_14(first[14]),
+    .update_at_14(eligible[14] && !detect_next),
     .visit_end(visit_end[15]),
     .visit_short(visit_early[15]),
     .sample_normal(g_data[15].normal),

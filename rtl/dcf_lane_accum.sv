@@ -6,8 +6,8 @@ module dcf_lane_accum (
   input  logic         test_scan_en,
   input  logic [3:0]   shift,
   input  logic [15:0]  init_var,
-  input  logic         sample_first,
-  input  logic         sample_update,
+  input  logic         first_at_14,
+  input  logic         update_at_14,
   input  logic         visit_end,
   input  logic         visit_short,
   input  logic [11:0]  sample_normal,
@@ -65,13 +65,13 @@ module dcf_lane_accum (
     else residual = {1'b1, down[15:0]};
   endfunction
 
-  // square of a 12-bit value from the folded partial products
-  function automatic logic [23:0] square(input logic [11:0] value);
-    square = 24'd0;
+  // square of a 12-bit value from the folded partial products, plus a small addend
+  function automatic logic [24:0] square_plus(input logic [11:0] value, input logic [7:0] addend);
+    square_plus = 25'(addend);
     for (int i = 0; i < 12; i++) begin
-      square = square + (24'(value[i]) << (2 * i));
+      square_plus = square_plus + (25'(value[i]) << (2 * i));
       for (int j = i + 1; j < 12; j++) begin
-        square = square + (24'(value[i] & value[j]) << (i + j + 1));
+        square_plus = square_plus + (25'(value[i] & value[j]) << (i + j + 1));
       end
     end
   endfunction
@@ -95,24 +95,17 @@ module dcf_lane_accum (
     mean_step = 20'(scale_down(total, k));
   endfunction
 
-  // Step a variance. The 1 that completes the negated field comes in dither_plus_one.
-  function automatic logic [23:0] var_step(input logic [23:0] product, input logic [23:0] variance,
-                                          input logic [8:0] dither_plus_one, input logic [3:0] k);
+  // Step a variance towards a target that already holds the dither.
+  function automatic logic [23:0] var_step(input logic [24:0] target, input logic [23:0] variance,
+                                          input logic [3:0] k);
     logic [33:0] a;
     logic [33:0] b;
     logic [33:0] c;
-    logic [33:0] d;
-    logic [33:0] sum1;
-    logic [33:0] carry1;
     logic [33:0] total;
-    a = {10'd0, product};
+    a = {9'd0, target};
     b = ~{10'd0, variance};
     c = scale_up({10'd0, variance}, k);
-    d = {25'd0, dither_plus_one};
-    sum1 = a ^ b ^ c;
-    carry1 = {(a[32:0] & b[32:0]) | (a[32:0] & c[32:0]) | (b[32:0] & c[32:0]), 1'b0};
-    total = (sum1 ^ carry1 ^ d)
-          + {(sum1[32:0] & carry1[32:0]) | (sum1[32:0] & d[32:0]) | (carry1[32:0] & d[32:0]), 1'b0};
+    total = (a ^ b ^ c) + {(a[32:0] & b[32:0]) | (a[32:0] & c[32:0]) | (b[32:0] & c[32:0]), 1'b1};
     var_step = 24'(scale_down(total, k));
   endfunction
 
@@ -139,12 +132,91 @@ module dcf_lane_accum (
     cov_step = scale_down(total, k);
   endfunction
 
+  // Take the shift and the dither masks locally, one copy for each field, because the
+  // setting register sits far from the accumulators and reaches every bit of every loop.
+  logic [3:0] shift_mean_n;
+  logic [3:0] shift_mean_o;
+  logic [3:0] shift_var_n;
+  logic [3:0] shift_var_o;
+  logic [3:0] shift_cov;
+  logic [7:0] dither_mask_n;
+  logic [7:0] dither_mask_o;
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    shift_mean_n <= shift;
+    shift_mean_o <= shift;
+    shift_var_n <= shift;
+    shift_var_o <= shift;
+    shift_cov <= shift;
+    dither_mask_n <= 8'hFF >> (4'd8 - shift);
+    dither_mask_o <= 8'hFF >> (4'd8 - shift);
+  end
+
+  // Register the controls of the mean stage one cycle early, from the sample at stage 14.
+  // A sample finds the count empty when its visit's entry count is 0, or when the count was
+  // empty for the sample before and that sample did not update it.
+  logic mean_first;
+  logic mean_update;
+  logic mean_empty;
+  logic empty_at_14;
+
+  assign empty_at_14 = first_at_14 ? (entry_count == 8'd0) : (mean_empty && !mean_update);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      mean_first <= 1'b0;
+      mean_update <= 1'b0;
+      mean_empty <= 1'b1;
+    end else begin
+      mean_first <= first_at_14;
+      mean_update <= update_at_14;
+      mean_empty <= empty_at_14;
+    end
+  end
+
+  // Give each field its own copy of the select, step and load controls, so that no
+  // control drives more than one loop, and the residuals their own selects of the
+  // running means. The attribute keeps synthesis from merging the copies.
+  logic first_n;
+  logic first_o;
+  logic first_count;
+  logic first_residual_n;
+  logic first_residual_o;
+  logic step_n;
+  logic step_o;
+  logic load_n;
+  logic load_o;
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      first_n <= 1'b0;
+      first_o <= 1'b0;
+      first_count <= 1'b0;
+      first_residual_n <= 1'b0;
+      first_residual_o <= 1'b0;
+      step_n <= 1'b0;
+      step_o <= 1'b0;
+      load_n <= 1'b0;
+      load_o <= 1'b0;
+    end else begin
+      first_n <= first_at_14;
+      first_o <= first_at_14;
+      first_count <= first_at_14;
+      first_residual_n <= first_at_14;
+      first_residual_o <= first_at_14;
+      step_n <= update_at_14 && !empty_at_14;
+      step_o <= update_at_14 && !empty_at_14;
+      load_n <= update_at_14 && empty_at_14;
+      load_o <= update_at_14 && empty_at_14;
+    end
+  end
+
   // carry controls to stages 16 and 17
   logic first_16;
   logic update_16;
   logic end_16;
-  logic first_17;
-  logic update_17;
   logic end_17;
 
   always_ff @(posedge clk) begin
@@ -152,15 +224,11 @@ module dcf_lane_accum (
       first_16 <= 1'b0;
       update_16 <= 1'b0;
       end_16 <= 1'b0;
-      first_17 <= 1'b0;
-      update_17 <= 1'b0;
       end_17 <= 1'b0;
     end else begin
-      first_16 <= sample_first;
-      update_16 <= sample_update;
+      first_16 <= mean_first;
+      update_16 <= mean_update;
       end_16 <= visit_end;
-      first_17 <= first_16;
-      update_17 <= update_16;
       end_17 <= end_16;
     end
   end
@@ -168,13 +236,12 @@ module dcf_lane_accum (
   // step the dither register
   logic        lfsr_clk;
   logic [15:0] lfsr_q;
-  logic [7:0]  dither_mask;
   logic [7:0]  dither_a;
   logic [7:0]  dither_b;
 
   dcf_clock_gate u_lfsr_gate (
     .clk(clk),
-    .enable(sample_update || rst),
+    .enable(mean_update || rst),
     .test_enable(test_scan_en),
     .gated_clk(lfsr_clk)
   );
@@ -184,9 +251,8 @@ module dcf_lane_accum (
     else lfsr_q <= {lfsr_q[0] ^ lfsr_q[2] ^ lfsr_q[3] ^ lfsr_q[5], lfsr_q[15:1]};
   end
 
-  assign dither_mask = 8'hFF >> (4'd8 - shift);
-  assign dither_a = lfsr_q[7:0] & dither_mask;
-  assign dither_b = lfsr_q[15:8] & dither_mask;
+  assign dither_a = lfsr_q[7:0] & dither_mask_n;
+  assign dither_b = lfsr_q[15:8] & dither_mask_o;
 
   // pick the fetched state for a visit's first sample
   logic [19:0] mean_n_q;
@@ -195,39 +261,27 @@ module dcf_lane_accum (
   logic [19:0] base_mean_n;
   logic [19:0] base_mean_o;
   logic [7:0]  base_count;
-  logic        empty;
 
-  assign base_mean_n = sample_first ? entry_mean_n : mean_n_q;
-  assign base_mean_o = sample_first ? entry_mean_o : mean_o_q;
-  assign base_count = sample_first ? entry_count : count_q;
-  assign empty = (base_count == 8'd0);
+  assign base_mean_n = first_n ? entry_mean_n : mean_n_q;
+  assign base_mean_o = first_o ? entry_mean_o : mean_o_q;
+  assign base_count = first_count ? entry_count : count_q;
 
   // update, load or hold the means and count
   logic [19:0] next_mean_n;
   logic [19:0] next_mean_o;
   logic [7:0]  next_count;
 
-  always_comb begin
-    next_mean_n = base_mean_n;
-    next_mean_o = base_mean_o;
-    next_count = base_count;
-    if (sample_update) begin
-      if (empty) begin
-        next_mean_n = {sample_normal, 8'h00};
-        next_mean_o = {sample_oblique, 8'h00};
-      end else begin
-        next_mean_n = mean_step(sample_normal, base_mean_n, dither_a, shift);
-        next_mean_o = mean_step(sample_oblique, base_mean_o, dither_b, shift);
-      end
-      if (base_count != 8'hFF) next_count = base_count + 8'd1;
-    end
-  end
+  assign next_mean_n = step_n ? mean_step(sample_normal, base_mean_n, dither_a, shift_mean_n)
+                     : load_n ? {sample_normal, 8'h00} : base_mean_n;
+  assign next_mean_o = step_o ? mean_step(sample_oblique, base_mean_o, dither_b, shift_mean_o)
+                     : load_o ? {sample_oblique, 8'h00} : base_mean_o;
+  assign next_count = (mean_update && base_count != 8'hFF) ? base_count + 8'd1 : base_count;
 
   logic mean_clk;
 
   dcf_clock_gate u_mean_gate (
     .clk(clk),
-    .enable(sample_update || sample_first),
+    .enable(mean_update || mean_first),
     .test_enable(test_scan_en),
     .gated_clk(mean_clk)
   );
@@ -239,13 +293,17 @@ module dcf_lane_accum (
   end
 
   // take residuals against the running means
+  logic [19:0] residual_mean_n;
+  logic [19:0] residual_mean_o;
   logic [16:0] update_residual_n;
   logic [16:0] update_residual_o;
   logic        large_n;
   logic        large_o;
 
-  assign update_residual_n = residual(sample_normal, base_mean_n);
-  assign update_residual_o = residual(sample_oblique, base_mean_o);
+  assign residual_mean_n = first_residual_n ? entry_mean_n : mean_n_q;
+  assign residual_mean_o = first_residual_o ? entry_mean_o : mean_o_q;
+  assign update_residual_n = residual(sample_normal, residual_mean_n);
+  assign update_residual_o = residual(sample_oblique, residual_mean_o);
   assign large_n = (update_residual_n[15:12] != 4'd0);
   assign large_o = (update_residual_o[15:12] != 4'd0);
 
@@ -260,13 +318,13 @@ module dcf_lane_accum (
   logic [15:0] cross_large;
   logic        cross_saturate;
   logic        cross_negative;
-  logic [8:0]  dither_a_16;
-  logic [8:0]  dither_b_16;
+  logic [7:0]  dither_a_16;
+  logic [7:0]  dither_b_16;
   logic        empty_16;
 
   dcf_clock_gate u_residual_gate (
     .clk(clk),
-    .enable(sample_update),
+    .enable(mean_update),
     .test_enable(test_scan_en),
     .gated_clk(residual_clk)
   );
@@ -280,33 +338,32 @@ module dcf_lane_accum (
     cross_large <= large_n ? update_residual_n[15:0] : update_residual_o[15:0];
     cross_saturate <= large_n && large_o;
     cross_negative <= update_residual_n[16] ^ update_residual_o[16];
-    dither_a_16 <= {1'b0, dither_a} + 9'd1;
-    dither_b_16 <= {1'b0, dither_b} + 9'd1;
-    empty_16 <= empty;
+    dither_a_16 <= dither_a;
+    dither_b_16 <= dither_b;
+    empty_16 <= mean_empty;
   end
 
-  // form the saturated update products
+  // Form the saturated update products. Each square goes out with its dither added, as
+  // the target of its variance step. A negative cross product may reach 2**24 exactly, and
+  // its limit is then the product itself, so any product from 2**24 up takes the limit.
   logic [27:0] product_cross;
   logic [24:0] cross_magnitude;
 
   assign product_cross = cross_small * cross_large;
 
   always_comb begin
-    if (cross_saturate || product_cross[27:25] != 3'd0
-        || (product_cross[24] && (product_cross[23:0] != 24'd0 || !cross_negative)))
+    if (cross_saturate || product_cross[27:24] != 4'd0)
       cross_magnitude = cross_negative ? 25'h1000000 : 25'h0FFFFFF;
     else
-      cross_magnitude = product_cross[24:0];
+      cross_magnitude = {1'b0, product_cross[23:0]};
   end
 
   logic        product_clk;
-  logic [23:0] product_nn_17;
-  logic [23:0] product_oo_17;
+  logic [24:0] target_nn_17;
+  logic [24:0] target_oo_17;
   logic [24:0] product_no_17;
   logic        product_negative_17;
   logic [8:0]  dither_a_17;
-  logic [8:0]  dither_b_17;
-  logic        empty_17;
 
   dcf_clock_gate u_product_gate (
     .clk(clk),
@@ -316,13 +373,52 @@ module dcf_lane_accum (
   );
 
   always_ff @(posedge product_clk) begin
-    product_nn_17 <= saturate_n ? 24'hFFFFFF : square(square_in_n);
-    product_oo_17 <= saturate_o ? 24'hFFFFFF : square(square_in_o);
+    target_nn_17 <= saturate_n ? 25'h0FFFFFF + 25'(dither_a_16)
+                  : square_plus(square_in_n, dither_a_16);
+    target_oo_17 <= saturate_o ? 25'h0FFFFFF + 25'(dither_b_16)
+                  : square_plus(square_in_o, dither_b_16);
     product_no_17 <= cross_magnitude;
     product_negative_17 <= cross_negative;
-    dither_a_17 <= dither_a_16;
-    dither_b_17 <= dither_b_16;
-    empty_17 <= empty_16;
+    dither_a_17 <= {1'b0, dither_a_16} + 9'd1;
+  end
+
+  // register the covariance stage's controls, one copy for each field
+  logic first_var_n;
+  logic first_var_o;
+  logic first_cov;
+  logic step_var_n;
+  logic step_var_o;
+  logic step_cov;
+  logic load_var_n;
+  logic load_var_o;
+  logic load_cov;
+  logic update_17;
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      first_var_n <= 1'b0;
+      first_var_o <= 1'b0;
+      first_cov <= 1'b0;
+      step_var_n <= 1'b0;
+      step_var_o <= 1'b0;
+      step_cov <= 1'b0;
+      load_var_n <= 1'b0;
+      load_var_o <= 1'b0;
+      load_cov <= 1'b0;
+      update_17 <= 1'b0;
+    end else begin
+      first_var_n <= first_16;
+      first_var_o <= first_16;
+      first_cov <= first_16;
+      step_var_n <= update_16 && !empty_16;
+      step_var_o <= update_16 && !empty_16;
+      step_cov <= update_16 && !empty_16;
+      load_var_n <= update_16 && empty_16;
+      load_var_o <= update_16 && empty_16;
+      load_cov <= update_16 && empty_16;
+      update_17 <= update_16;
+    end
   end
 
   // pick the fetched state for a visit's first sample
@@ -333,37 +429,28 @@ module dcf_lane_accum (
   logic [23:0] base_var_o;
   logic [24:0] base_cov;
 
-  assign base_var_n = first_17 ? entry_var_n : var_n_q;
-  assign base_var_o = first_17 ? entry_var_o : var_o_q;
-  assign base_cov = first_17 ? entry_cov : cov_q;
+  assign base_var_n = first_var_n ? entry_var_n : var_n_q;
+  assign base_var_o = first_var_o ? entry_var_o : var_o_q;
+  assign base_cov = first_cov ? entry_cov : cov_q;
 
   // update, load or hold the covariance
   logic [23:0] next_var_n;
   logic [23:0] next_var_o;
   logic [24:0] next_cov;
 
-  always_comb begin
-    next_var_n = base_var_n;
-    next_var_o = base_var_o;
-    next_cov = base_cov;
-    if (update_17) begin
-      if (empty_17) begin
-        next_var_n = {4'd0, init_var, 4'd0};
-        next_var_o = {4'd0, init_var, 4'd0};
-        next_cov = 25'd0;
-      end else begin
-        next_var_n = var_step(product_nn_17, base_var_n, dither_a_17, shift);
-        next_var_o = var_step(product_oo_17, base_var_o, dither_b_17, shift);
-        next_cov = cov_step(product_no_17, product_negative_17, base_cov, dither_a_17, shift);
-      end
-    end
-  end
+  assign next_var_n = step_var_n ? var_step(target_nn_17, base_var_n, shift_var_n)
+                    : load_var_n ? {4'd0, init_var, 4'd0} : base_var_n;
+  assign next_var_o = step_var_o ? var_step(target_oo_17, base_var_o, shift_var_o)
+                    : load_var_o ? {4'd0, init_var, 4'd0} : base_var_o;
+  assign next_cov = step_cov
+                  ? cov_step(product_no_17, product_negative_17, base_cov, dither_a_17, shift_cov)
+                  : load_cov ? 25'd0 : base_cov;
 
   logic cov_clk;
 
   dcf_clock_gate u_cov_gate (
     .clk(clk),
-    .enable(update_17 || first_17),
+    .enable(update_17 || first_cov),
     .test_enable(test_scan_en),
     .gated_clk(cov_clk)
   );
@@ -381,7 +468,7 @@ module dcf_lane_accum (
 
   dcf_clock_gate u_visit_gate (
     .clk(clk),
-    .enable(sample_first),
+    .enable(mean_first),
     .test_enable(test_scan_en),
     .gated_clk(visit_clk)
   );

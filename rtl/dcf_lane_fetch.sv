@@ -9,6 +9,8 @@ module dcf_lane_fetch (
   input  logic         word_bank,
   output logic [127:0] fetch_word,
   output logic [15:0]  fetch_threshold,
+  output logic [39:0]  even_means,
+  output logic [39:0]  odd_means,
   input  logic         wb_valid,
   input  logic [9:0]   wb_bin,
   input  logic [127:0] wb_word,
@@ -35,18 +37,24 @@ module dcf_lane_fetch (
   localparam logic [1:0] KindThresholdRead = 2'd1;
   localparam logic [1:0] KindStateRead = 2'd2;
 
-  // register the BIST bus once
+  // Register the BIST bus once in each lane. The bus is the same for every lane, so the
+  // attribute keeps synthesis from merging the lanes' registers into one for the chip.
   logic       bist_en_q;
   logic       bist_men_q;
   logic       bist_wen_q;
   logic       bist_ren_q;
   logic [8:0] bist_addr_q;
-  logic       bist_wdata_q;
+  logic       bist_wdata_even_lo;
+  logic       bist_wdata_even_hi;
+  logic       bist_wdata_odd_lo;
+  logic       bist_wdata_odd_hi;
+  logic       bist_wdata_thr;
   logic       bist_check_q;
   logic       bist_expect_q;
   logic       bist_clear_q;
   logic       bist_read;
 
+  (* keep *)
   always_ff @(posedge clk) begin
     if (rst) begin
       bist_en_q <= 1'b0;
@@ -65,10 +73,20 @@ module dcf_lane_fetch (
     end
   end
 
+  (* keep *)
   always_ff @(posedge clk) begin
     bist_addr_q <= bist_addr;
-    bist_wdata_q <= bist_wdata;
     bist_expect_q <= bist_expect;
+  end
+
+  // give each macro its own copy of the BIST write data
+  (* keep *)
+  always_ff @(posedge clk) begin
+    bist_wdata_even_lo <= bist_wdata;
+    bist_wdata_even_hi <= bist_wdata;
+    bist_wdata_odd_lo <= bist_wdata;
+    bist_wdata_odd_hi <= bist_wdata;
+    bist_wdata_thr <= bist_wdata;
   end
 
   assign bist_read = bist_en_q && bist_men_q && bist_ren_q;
@@ -88,6 +106,8 @@ module dcf_lane_fetch (
   logic [9:0]    access_bin;
   logic [15:0]   access_wdata;
   logic          access_accept;
+  logic          state_waiting;
+  logic          threshold_waiting;
   logic          threshold_go;
   logic          state_go;
 
@@ -96,10 +116,22 @@ module dcf_lane_fetch (
   // A lane fetch goes ahead of every access, and a write-back ahead of a state read.
   // Fetches never come in consecutive cycles and write-backs at most in two, so an
   // access waits two cycles at most.
-  assign threshold_go = (access_state == AccessWait) && (access_kind != KindStateRead)
-                      && !fetch && !bist_en_q;
-  assign state_go = (access_state == AccessWait) && (access_kind == KindStateRead)
-                  && !fetch && !wb_valid && !bist_en_q;
+  assign threshold_go = threshold_waiting && !fetch && !bist_en_q;
+  assign state_go = state_waiting && !fetch && !wb_valid && !bist_en_q;
+
+  // Track the kind of the waiting access in two flops of its own, so that the macro
+  // pins do not decode the access state.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      state_waiting <= 1'b0;
+      threshold_waiting <= 1'b0;
+    end else begin
+      state_waiting <= (access_accept && mem_kind == KindStateRead)
+                     || (state_waiting && !state_go);
+      threshold_waiting <= (access_accept && mem_kind != KindStateRead)
+                         || (threshold_waiting && !threshold_go);
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -202,7 +234,7 @@ module dcf_lane_fetch (
     .bist_wen(bist_wen_q),
     .bist_ren(bist_ren_q),
     .bist_addr(bist_addr_q),
-    .bist_din({64{bist_wdata_q}}),
+    .bist_din({64{bist_wdata_even_lo}}),
     .bist_bit_mask({64{1'b1}})
   );
 
@@ -220,7 +252,7 @@ module dcf_lane_fetch (
     .bist_wen(bist_wen_q),
     .bist_ren(bist_ren_q),
     .bist_addr(bist_addr_q),
-    .bist_din({64{bist_wdata_q}}),
+    .bist_din({64{bist_wdata_even_hi}}),
     .bist_bit_mask({64{1'b1}})
   );
 
@@ -238,7 +270,7 @@ module dcf_lane_fetch (
     .bist_wen(bist_wen_q),
     .bist_ren(bist_ren_q),
     .bist_addr(bist_addr_q),
-    .bist_din({64{bist_wdata_q}}),
+    .bist_din({64{bist_wdata_odd_lo}}),
     .bist_bit_mask({64{1'b1}})
   );
 
@@ -256,7 +288,7 @@ module dcf_lane_fetch (
     .bist_wen(bist_wen_q),
     .bist_ren(bist_ren_q),
     .bist_addr(bist_addr_q),
-    .bist_din({64{bist_wdata_q}}),
+    .bist_din({64{bist_wdata_odd_hi}}),
     .bist_bit_mask({64{1'b1}})
   );
 
@@ -274,7 +306,7 @@ module dcf_lane_fetch (
     .bist_wen(bist_wen_q),
     .bist_ren(bist_ren_q),
     .bist_addr(bist_addr_q),
-    .bist_din({32{bist_wdata_q}}),
+    .bist_din({32{bist_wdata_thr}}),
     .bist_bit_mask({32{1'b1}})
   );
 
@@ -341,6 +373,8 @@ module dcf_lane_fetch (
   // select the bank of the stage 2 sample
   assign fetch_word = word_bank ? {odd_hi_q, odd_lo_q} : {even_hi_q, even_lo_q};
   assign fetch_threshold = word_bank ? thr_q[31:16] : thr_q[15:0];
+  assign even_means = even_lo_q[39:0];
+  assign odd_means = odd_lo_q[39:0];
 
   // hold register access read data
   logic state_load_clk;

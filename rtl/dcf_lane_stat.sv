@@ -24,6 +24,7 @@ module dcf_lane_stat
   output logic         negative_o,
   output logic         visit_near_singular,
   output logic         tested,
+  output logic         detect_next,
   output logic         detect,
   output logic [11:0]  score
 );
@@ -50,13 +51,14 @@ module dcf_lane_stat
     end
   endfunction
 
-  // right shift of the term product, given as the product times 8
+  // Right shift of the term product, given as the product times 8. Only a shift of 0 can
+  // carry the product's top bit past the 26 bits kept, so the overflow skips the shifter.
   function automatic logic [25:0] scale_term(input logic [23:0] product, input logic [4:0] amount,
                                             input logic saturate, input logic zero);
-    logic [26:0] shifted;
-    shifted = {product, 3'b000} >> amount;
+    logic [25:0] shifted;
+    shifted = 26'({product, 3'b000} >> amount);
     if (zero) scale_term = 26'd0;
-    else if (saturate || shifted[26]) scale_term = 26'h3FFFFFF;
+    else if (saturate || (amount == 5'd0 && product[23])) scale_term = 26'h3FFFFFF;
     else scale_term = shifted[25:0];
   endfunction
 
@@ -247,7 +249,7 @@ module dcf_lane_stat
     tested_13 <= testable_at_12 && !inverse.near_singular && visit_count >= min_count;
   end
 
-  // scale the terms at stage 14
+  // scale the terms at stage 14, a subtracted cross term complemented
   logic        stage14_clk;
   logic [25:0] term_nn;
   logic [25:0] term_oo;
@@ -265,7 +267,8 @@ module dcf_lane_stat
   always_ff @(posedge stage14_clk) begin
     term_nn <= scale_term(term_product_nn, shift_nn[4:0], shift_nn[5], shift_nn[6]);
     term_oo <= scale_term(term_product_oo, shift_oo[4:0], shift_oo[5], shift_oo[6]);
-    term_no <= scale_term(term_product_no, shift_no[4:0], shift_no[5], shift_no[6]);
+    term_no <= scale_term(term_product_no, shift_no[4:0], shift_no[5], shift_no[6])
+             ^ {26{!negative_13}};
     negative_14 <= negative_13;
     tested_14 <= tested_13;
   end
@@ -285,12 +288,40 @@ module dcf_lane_stat
     threshold <= entry_threshold;
   end
 
-  // sum, score and compare at stage 15
-  logic signed [28:0] sum;
-  logic               stage15_clk;
+  // Sum the terms in one carry-save step at stage 15. A subtracted cross term is held as its
+  // ones' complement from stage 14, and the completing 1 takes the free carry bit. The
+  // compare adds the complemented threshold as a fourth operand, so that it waits for one
+  // carry chain only.
+  logic        subtract;
+  logic [28:0] term_a;
+  logic [28:0] term_b;
+  logic [28:0] term_c;
+  logic [28:0] partial_sum;
+  logic [28:0] partial_carry;
+  logic [28:4] sum;
+  logic [28:0] limit;
+  logic [28:0] excess_sum;
+  logic [28:0] excess_carry;
+  logic        excess_negative;
+  logic        stage15_clk;
 
-  assign sum = $signed({3'b000, term_nn}) + $signed({3'b000, term_oo})
-             + (negative_14 ? $signed({3'b000, term_no}) : -$signed({3'b000, term_no}));
+  assign subtract = !negative_14;
+  assign term_a = {3'b000, term_nn};
+  assign term_b = {3'b000, term_oo};
+  assign term_c = {{3{subtract}}, term_no};
+  assign partial_sum = term_a ^ term_b ^ term_c;
+  assign partial_carry = {(term_a[27:0] & term_b[27:0]) | (term_a[27:0] & term_c[27:0])
+                          | (term_b[27:0] & term_c[27:0]), subtract};
+  assign sum = 25'((partial_sum + partial_carry) >> 4);
+
+  // compare with the threshold through the sign of sum - threshold - 1
+  assign limit = ~{13'd0, threshold};
+  assign excess_sum = partial_sum ^ partial_carry ^ limit;
+  assign excess_carry = {(partial_sum[27:0] & partial_carry[27:0])
+                         | (partial_sum[27:0] & limit[27:0])
+                         | (partial_carry[27:0] & limit[27:0]), 1'b0};
+  assign excess_negative = 1'((excess_sum + excess_carry) >> 28);
+  assign detect_next = tested_14 && !excess_negative;
 
   dcf_clock_gate u_stage15_gate (
     .clk(clk),
@@ -303,7 +334,7 @@ module dcf_lane_stat
     if (sum[28]) score <= 12'd0;
     else if (sum[27:16] != 12'd0) score <= 12'hFFF;
     else score <= sum[15:4];
-    detect <= tested_14 && sum > $signed({13'd0, threshold});
+    detect <= detect_next;
     tested <= tested_14;
   end
 
