@@ -41,8 +41,8 @@ export LIB_FILES = $(SLOW_LIB_FILES)
 export SYNTH_HIERARCHICAL = 0
 export ABC_CLOCK_PERIOD_IN_PS = 8700
 
-# ABC's area script maps for area with no delay target, which met the period here after placement
-# where the speed script added 1.3 times the cells. The period above only sets the buffering.
+# ABC's area script has no delay target, so the period above only sets the buffering. It keeps the
+# netlist small, and the long paths are shortened in the RTL instead.
 export ABC_AREA = 1
 
 # ABC leaves about one buffer per gate here (77,600 of 154,500 cells). The floorplan step removes them,
