@@ -73,7 +73,8 @@ tests by their name in ``tests/test_model.py``.
      - medium
      - The core reset is synchronized in both directions, and every flop in
        the fan-in of a macro pin takes it synchronously or has no reset.
-     - project netlist check of the macro-pin fan-in (not yet written)
+     - ``scripts/check_macro_fanin.py`` on the synthesized netlist in CI,
+       shown to fail on ``tests/cases/macro_fanin_bad.v``
    * - R7
      - After the clear is started, software enables a lane and writes
        thresholds without waiting for done, and the writes are lost with an
@@ -89,7 +90,8 @@ tests by their name in ``tests/test_model.py``.
      - The dwell rule stops fetching after a short visit, so a lane reads its
        macros at most twice in 24 cycles and a threshold access waits at most
        two cycles.
-     - bench ``dwell`` (bin change every cycle with a threshold write)
+     - bench ``regs`` (threshold writes and reads while every lane changes
+       bin each cycle) and ``dwell``
    * - D1
      - With one exponent shared by the three inverse terms, a bin with
        var_n = 10,000, var_o = 1 and no covariance stores the small term as 0,
@@ -123,7 +125,9 @@ tests by their name in ``tests/test_model.py``.
      - medium
      - The shift mode leaves test_scan_en free, so capture paths between the
        domains are timed with both clocks from one test clock.
-     - shift-mode timing (sign-off run, not yet made)
+     - shift-mode constraints in ``flow/sdc/dace_dcf_shift.sdc``, checked by
+       the early sign-off run in CI; slack after the clock tree not yet
+       measured
    * - D5
      - The core-in-reset flag reaches the APB logic asynchronously, so the
        logic for PREADY and for PSLVERR can see it in different cycles.
