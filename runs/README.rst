@@ -33,18 +33,24 @@ global and detailed routing, which no run has reached yet.
      - not run
      - not run
      - not run
-     - about 1,370,000
-   * - placement_fetch (RTL at commit cb51ebd)
+     - not recorded
+   * - placement_fetch (commit 046455f, CI run from a clean checkout)
      - placement
-     - -1.24
-     - -14
+     - -1.15
+     - -10.7
      - not run
      - not run
      - not run
-     - about 1,378,000
+     - 1,450,010
 
 The records:
 
 - ``first_synthesis.rst``: cells per unit, and why ``LANES`` stays 3.
 - ``placement_fetch.rst``: the fetch and accumulator paths after the first
   placement, and the RTL changes that followed.
+
+The placement_fetch run placed 99,522 cells (1.450 mm2) and 15 macros
+(2.040 mm2) in a core of 3,932.6 by 1,701.0 um (die 3,953 by 1,723 um), a
+utilization of 52.2%. Eight scan chains hold 1,276 to 1,277 flops each. The
+shift mode has 17.96 ns of setup slack and the mbist mode the same figures as
+func.

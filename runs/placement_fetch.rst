@@ -51,13 +51,22 @@ comparison of the old and new RTL on random stimulus (eleven seeds of about
      - -3.03 / -368
      - -1.24 / -14
 
+The table's figures come from one placement run of each RTL on the same flow.
+The CI run of the committed design from a clean checkout (commit 046455f)
+gave WNS -1.15 ns and TNS -10.7 ns, with these worst endpoints::
+
+    -1.146  g_lane[2].u_lane.context_mean_n[4]  ->  g_lane[2].u_lane.u_accum.cross_large[12]
+    -0.839  g_lane[0].u_lane.u_accum.first_residual_o  ->  g_lane[0].u_lane.u_accum.cross_saturate
+    -0.418  g_lane[0].u_lane.u_stat.square_nn_outer[10]  ->  g_lane[0].u_lane.u_stat.norm_nn[16]
+
 Still open. The target of -0.44 ns after placement is not met. The worst
-remaining paths run from the stage-16 update residual to the cross-product
-saturation detect in ``u_accum`` (-1.24 ns), where about half the delay is an
+remaining paths run from the entry mean and the stage-16 update residual to
+the cross-product saturation detect in ``u_accum`` (-1.15 ns), where about half the delay is an
 unbuffered wire of up to 3.6 mm, because the placer spreads the lane logic
 over the 1,400 um wide east column while the residual's sources sit in the
-channel. Next come the ratio divider (-0.61 ns) and the stage-12 product
-normalization (-0.35 ns). The flow has no timing repair after placement yet;
+channel. Next come the stage-12 product normalization (-0.42 ns), then the
+inverter's first and third stages and the ratio divider (-0.14 ns and
+better). The flow has no timing repair after placement yet;
 a trial of the stock repair added chains of dozens of buffers. The channel is
 too small for a lane's 0.3 mm2 of cells at 53% utilization, so the floorplan
 needs taller channels and a narrower east column. Overflow and hold were not
