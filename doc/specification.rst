@@ -348,7 +348,7 @@ are still tested, and the open visit is written back with them. Ending a visit
 by disabling the lane is not a dwell error.
 
 These rules keep the memories free of conflicts. A lane reads its state macros
-at most once in 24 cycles. A write-back lands at edge 19 of the sample or
+at most once in 24 cycles. A write-back lands at edge 20 of the sample or
 disable that ends its visit, and the next read of that lane comes at least 24
 cycles after that sample, so a revisit always reads the word just written and a
 write-back never meets a read on its bank. A lane that is enabled in the middle of a visit
@@ -378,14 +378,16 @@ result is registered at that edge.
      - bank select, visit context (entry state and threshold), test residuals, inverter request registered at the inverter
    * - 4 to 6
      - inverter slot, one lane per cycle in rotation
-   * - 4 to 9
-     - ratio divider, two quotient bits per stage
+   * - 4 to 13
+     - ratio divider, one quotient bit per stage
    * - 4 to 11
      - inverter, five stages; inverse registered at the lane at 9 to 11
-   * - 11
+   * - 10
      - residual products, each in two parts
+   * - 11
+     - products summed
    * - 12
-     - products summed and normalized; inverse terms switch with the first sample of the visit
+     - products normalized; inverse terms switch with the first sample of the visit
    * - 13
      - term products
    * - 14
@@ -393,12 +395,14 @@ result is registered at that edge.
    * - 15
      - q16, score, threshold compare; update decision and the accumulators' selects
    * - 16
-     - output register at the east edge; mean and count accumulators and dither step; write-back takes the means and count
+     - output register at the east edge; mean and count accumulators and dither step; write-back takes the means and count; sample and running means copied for the update
    * - 17
-     - update products, with the dither added to the squares
+     - update residuals and cross-product operands
    * - 18
-     - covariance accumulators; write-back takes the covariance
+     - update products, with the dither added to the squares
    * - 19
+     - covariance accumulators; write-back takes the covariance
+   * - 20
      - macro write
 
 Each value that belongs to a visit travels with its samples and switches at
@@ -562,9 +566,22 @@ column at the middle band.
 
 The 512x64 macro is 784.48 by 191.34 um and the 512x32 macro 416.64 by
 191.34 um, so the 15 macros take 2.04 mm2. The even row of a band is
-784.48 + 784.48 + 416.64 = 1,985.6 um long plus two 15 um gaps. The core size
-is set from the first synthesis (see the run records): the core area is the
+784.48 + 784.48 + 416.64 = 1,985.6 um long plus two 15 um gaps.
+
+The core height follows from the bands: 3 x (2 x 191.34 + 170) + 2 x 20 =
+1,698 um, rounded up to 450 rows of 3.78 um, 1,701.0 um. The core area is the
 macro area plus the placed standard-cell area, divided by the 53% utilization.
+The synthesized cells, with scan flops and ties, take about 1.37 mm2, and
+placement adds about 10%, so the core needs (2.040 + 1.505) / 0.53 = 6.69 mm2
+and is 3,932.6 um wide. The die adds 10 um on each side (3,953 by 1,723 um).
+The macro field starts 500 um from the west edge, which leaves an east column
+of about 1,400 um for the lanes' statistic and class logic and the inverter.
+
+The power grid has Metal1 rails, Metal5 straps over the macros that join
+their Metal4 supply pins, TopMetal1 straps north-south at a 105.3 um pitch and
+TopMetal2 straps east-west at a 100 um pitch, both 8 um wide. VDD and VSS each
+have three TopMetal2 taps on the north edge and three on the south, at a
+sixth, a half and five sixths of the width.
 
 Budgets
 -------
