@@ -378,10 +378,10 @@ result is registered at that edge.
      - bank select, visit context (entry state and threshold), test residuals, inverter request registered at the inverter
    * - 4 to 6
      - inverter slot, one lane per cycle in rotation
-   * - 4 to 13
-     - ratio divider, one quotient bit per stage
    * - 4 to 11
      - inverter, five stages; inverse registered at the lane at 9 to 11
+   * - 4 to 13
+     - ratio divider, one quotient bit per stage
    * - 10
      - residual products, each in two parts
    * - 11

@@ -213,23 +213,32 @@ module dcf_lane_accum (
     end
   end
 
-  // carry controls to stages 16 and 17
+  // carry controls to stages 16 to 18
   logic first_16;
+  logic first_17;
   logic update_16;
+  logic update_17;
   logic end_16;
   logic end_17;
+  logic end_18;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       first_16 <= 1'b0;
+      first_17 <= 1'b0;
       update_16 <= 1'b0;
+      update_17 <= 1'b0;
       end_16 <= 1'b0;
       end_17 <= 1'b0;
+      end_18 <= 1'b0;
     end else begin
       first_16 <= mean_first;
+      first_17 <= first_16;
       update_16 <= mean_update;
+      update_17 <= update_16;
       end_16 <= visit_end;
       end_17 <= end_16;
+      end_18 <= end_17;
     end
   end
 
@@ -292,32 +301,13 @@ module dcf_lane_accum (
     count_q <= next_count;
   end
 
-  // take residuals against the running means
+  // Copy the sample and the running means next to the product registers at stage 16, and
+  // take the residuals from the copies, because the means' sources sit far from there.
+  logic        residual_clk;
+  logic [11:0] residual_sample_n;
+  logic [11:0] residual_sample_o;
   logic [19:0] residual_mean_n;
   logic [19:0] residual_mean_o;
-  logic [16:0] update_residual_n;
-  logic [16:0] update_residual_o;
-  logic        large_n;
-  logic        large_o;
-
-  assign residual_mean_n = first_residual_n ? entry_mean_n : mean_n_q;
-  assign residual_mean_o = first_residual_o ? entry_mean_o : mean_o_q;
-  assign update_residual_n = residual(sample_normal, residual_mean_n);
-  assign update_residual_o = residual(sample_oblique, residual_mean_o);
-  assign large_n = (update_residual_n[15:12] != 4'd0);
-  assign large_o = (update_residual_o[15:12] != 4'd0);
-
-  // A product saturates once a magnitude reaches 4096, so each square needs 12 bits and
-  // the cross product needs the smaller magnitude in 12 bits times the larger in 16.
-  logic        residual_clk;
-  logic [11:0] square_in_n;
-  logic [11:0] square_in_o;
-  logic        saturate_n;
-  logic        saturate_o;
-  logic [11:0] cross_small;
-  logic [15:0] cross_large;
-  logic        cross_saturate;
-  logic        cross_negative;
   logic [7:0]  dither_a_16;
   logic [7:0]  dither_b_16;
   logic        empty_16;
@@ -330,6 +320,49 @@ module dcf_lane_accum (
   );
 
   always_ff @(posedge residual_clk) begin
+    residual_sample_n <= sample_normal;
+    residual_sample_o <= sample_oblique;
+    residual_mean_n <= first_residual_n ? entry_mean_n : mean_n_q;
+    residual_mean_o <= first_residual_o ? entry_mean_o : mean_o_q;
+    dither_a_16 <= dither_a;
+    dither_b_16 <= dither_b;
+    empty_16 <= mean_empty;
+  end
+
+  // take residuals against the running means
+  logic [16:0] update_residual_n;
+  logic [16:0] update_residual_o;
+  logic        large_n;
+  logic        large_o;
+
+  assign update_residual_n = residual(residual_sample_n, residual_mean_n);
+  assign update_residual_o = residual(residual_sample_o, residual_mean_o);
+  assign large_n = (update_residual_n[15:12] != 4'd0);
+  assign large_o = (update_residual_o[15:12] != 4'd0);
+
+  // A product saturates once a magnitude reaches 4096, so each square needs 12 bits and
+  // the cross product needs the smaller magnitude in 12 bits times the larger in 16.
+  logic        operand_clk;
+  logic [11:0] square_in_n;
+  logic [11:0] square_in_o;
+  logic        saturate_n;
+  logic        saturate_o;
+  logic [11:0] cross_small;
+  logic [15:0] cross_large;
+  logic        cross_saturate;
+  logic        cross_negative;
+  logic [7:0]  dither_a_17;
+  logic [7:0]  dither_b_17;
+  logic        empty_17;
+
+  dcf_clock_gate u_operand_gate (
+    .clk(clk),
+    .enable(update_16),
+    .test_enable(test_scan_en),
+    .gated_clk(operand_clk)
+  );
+
+  always_ff @(posedge operand_clk) begin
     square_in_n <= update_residual_n[11:0];
     square_in_o <= update_residual_o[11:0];
     saturate_n <= large_n;
@@ -338,9 +371,9 @@ module dcf_lane_accum (
     cross_large <= large_n ? update_residual_n[15:0] : update_residual_o[15:0];
     cross_saturate <= large_n && large_o;
     cross_negative <= update_residual_n[16] ^ update_residual_o[16];
-    dither_a_16 <= dither_a;
-    dither_b_16 <= dither_b;
-    empty_16 <= mean_empty;
+    dither_a_17 <= dither_a_16;
+    dither_b_17 <= dither_b_16;
+    empty_17 <= empty_16;
   end
 
   // Form the saturated update products. Each square goes out with its dither added, as
@@ -359,27 +392,27 @@ module dcf_lane_accum (
   end
 
   logic        product_clk;
-  logic [24:0] target_nn_17;
-  logic [24:0] target_oo_17;
-  logic [24:0] product_no_17;
-  logic        product_negative_17;
-  logic [8:0]  dither_a_17;
+  logic [24:0] target_nn_18;
+  logic [24:0] target_oo_18;
+  logic [24:0] product_no_18;
+  logic        product_negative_18;
+  logic [8:0]  dither_plus_one_18;
 
   dcf_clock_gate u_product_gate (
     .clk(clk),
-    .enable(update_16),
+    .enable(update_17),
     .test_enable(test_scan_en),
     .gated_clk(product_clk)
   );
 
   always_ff @(posedge product_clk) begin
-    target_nn_17 <= saturate_n ? 25'h0FFFFFF + 25'(dither_a_16)
-                  : square_plus(square_in_n, dither_a_16);
-    target_oo_17 <= saturate_o ? 25'h0FFFFFF + 25'(dither_b_16)
-                  : square_plus(square_in_o, dither_b_16);
-    product_no_17 <= cross_magnitude;
-    product_negative_17 <= cross_negative;
-    dither_a_17 <= {1'b0, dither_a_16} + 9'd1;
+    target_nn_18 <= saturate_n ? 25'h0FFFFFF + 25'(dither_a_17)
+                  : square_plus(square_in_n, dither_a_17);
+    target_oo_18 <= saturate_o ? 25'h0FFFFFF + 25'(dither_b_17)
+                  : square_plus(square_in_o, dither_b_17);
+    product_no_18 <= cross_magnitude;
+    product_negative_18 <= cross_negative;
+    dither_plus_one_18 <= {1'b0, dither_a_17} + 9'd1;
   end
 
   // register the covariance stage's controls, one copy for each field
@@ -392,7 +425,7 @@ module dcf_lane_accum (
   logic load_var_n;
   logic load_var_o;
   logic load_cov;
-  logic update_17;
+  logic update_18;
 
   (* keep *)
   always_ff @(posedge clk) begin
@@ -406,18 +439,18 @@ module dcf_lane_accum (
       load_var_n <= 1'b0;
       load_var_o <= 1'b0;
       load_cov <= 1'b0;
-      update_17 <= 1'b0;
+      update_18 <= 1'b0;
     end else begin
-      first_var_n <= first_16;
-      first_var_o <= first_16;
-      first_cov <= first_16;
-      step_var_n <= update_16 && !empty_16;
-      step_var_o <= update_16 && !empty_16;
-      step_cov <= update_16 && !empty_16;
-      load_var_n <= update_16 && empty_16;
-      load_var_o <= update_16 && empty_16;
-      load_cov <= update_16 && empty_16;
-      update_17 <= update_16;
+      first_var_n <= first_17;
+      first_var_o <= first_17;
+      first_cov <= first_17;
+      step_var_n <= update_17 && !empty_17;
+      step_var_o <= update_17 && !empty_17;
+      step_cov <= update_17 && !empty_17;
+      load_var_n <= update_17 && empty_17;
+      load_var_o <= update_17 && empty_17;
+      load_cov <= update_17 && empty_17;
+      update_18 <= update_17;
     end
   end
 
@@ -438,19 +471,19 @@ module dcf_lane_accum (
   logic [23:0] next_var_o;
   logic [24:0] next_cov;
 
-  assign next_var_n = step_var_n ? var_step(target_nn_17, base_var_n, shift_var_n)
+  assign next_var_n = step_var_n ? var_step(target_nn_18, base_var_n, shift_var_n)
                     : load_var_n ? {4'd0, init_var, 4'd0} : base_var_n;
-  assign next_var_o = step_var_o ? var_step(target_oo_17, base_var_o, shift_var_o)
+  assign next_var_o = step_var_o ? var_step(target_oo_18, base_var_o, shift_var_o)
                     : load_var_o ? {4'd0, init_var, 4'd0} : base_var_o;
   assign next_cov = step_cov
-                  ? cov_step(product_no_17, product_negative_17, base_cov, dither_a_17, shift_cov)
+                  ? cov_step(product_no_18, product_negative_18, base_cov, dither_plus_one_18, shift_cov)
                   : load_cov ? 25'd0 : base_cov;
 
   logic cov_clk;
 
   dcf_clock_gate u_cov_gate (
     .clk(clk),
-    .enable(update_17 || first_cov),
+    .enable(update_18 || first_cov),
     .test_enable(test_scan_en),
     .gated_clk(cov_clk)
   );
@@ -479,7 +512,7 @@ module dcf_lane_accum (
   end
 
   // Snapshot the means when the visit's end reaches the mean stage, before the next visit
-  // loads them, and delay them two cycles to meet the covariance. Write-backs of
+  // loads them, and delay them three cycles to meet the covariance. Write-backs of
   // consecutive visits can be one cycle apart, so a single holding register is not enough.
   logic        snapshot_clk;
   logic [19:0] snapshot_mean_n;
@@ -525,24 +558,46 @@ module dcf_lane_accum (
     delay_status <= snapshot_status;
   end
 
+  logic        hold_clk;
+  logic [19:0] hold_mean_n;
+  logic [19:0] hold_mean_o;
+  logic [7:0]  hold_count;
+  logic [9:0]  hold_bin;
+  logic [6:0]  hold_status;
+
+  dcf_clock_gate u_hold_gate (
+    .clk(clk),
+    .enable(end_17),
+    .test_enable(test_scan_en),
+    .gated_clk(hold_clk)
+  );
+
+  always_ff @(posedge hold_clk) begin
+    hold_mean_n <= delay_mean_n;
+    hold_mean_o <= delay_mean_o;
+    hold_count <= delay_count;
+    hold_bin <= delay_bin;
+    hold_status <= delay_status;
+  end
+
   // take the covariance before the next visit loads it
   logic wb_clk;
 
   dcf_clock_gate u_wb_gate (
     .clk(clk),
-    .enable(end_17),
+    .enable(end_18),
     .test_enable(test_scan_en),
     .gated_clk(wb_clk)
   );
 
   always_ff @(posedge wb_clk) begin
-    wb_bin <= delay_bin;
-    wb_word <= {delay_status, delay_count, cov_q, var_o_q, var_n_q, delay_mean_o, delay_mean_n};
+    wb_bin <= hold_bin;
+    wb_word <= {hold_status, hold_count, cov_q, var_o_q, var_n_q, hold_mean_o, hold_mean_n};
   end
 
   always_ff @(posedge clk) begin
     if (rst) wb_valid <= 1'b0;
-    else wb_valid <= end_17;
+    else wb_valid <= end_18;
   end
 
 endmodule

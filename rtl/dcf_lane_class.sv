@@ -49,15 +49,14 @@ module dcf_lane_class (
                 + (negative_o ? 17'd0 : {1'b0, magnitude_o});
   end
 
-  // divide at stages 5 to 8, two quotient bits each
-  for (genvar stage = 5; stage <= 8; stage++) begin : g_divide
-    localparam int High = 2 * (9 - stage);
+  // divide at stages 5 to 12, one quotient bit each
+  for (genvar stage = 5; stage <= 12; stage++) begin : g_divide
+    localparam int Bit = 13 - stage;
     logic        stage_clk;
     logic [16:0] remainder_in;
     logic [16:0] divisor_in;
     logic [8:1]  quotient_in;
-    logic [17:0] upper;
-    logic [17:0] lower;
+    logic [17:0] step;
     logic [16:0] remainder;
     logic [16:0] divisor;
     logic [8:1]  quotient;
@@ -72,8 +71,7 @@ module dcf_lane_class (
       assign quotient_in = g_divide[stage-1].quotient;
     end
 
-    assign upper = divide_step(remainder_in, divisor_in, stage == 5);
-    assign lower = divide_step(upper[16:0], divisor_in, 1'b0);
+    assign step = divide_step(remainder_in, divisor_in, stage == 5);
 
     dcf_clock_gate u_gate (
       .clk(clk),
@@ -83,38 +81,37 @@ module dcf_lane_class (
     );
 
     always_ff @(posedge stage_clk) begin
-      remainder <= lower[16:0];
+      remainder <= step[16:0];
       divisor <= divisor_in;
       quotient <= quotient_in;
-      quotient[High] <= upper[17];
-      quotient[High-1] <= lower[17];
+      quotient[Bit] <= step[17];
     end
   end
 
-  // take the last bit and saturate at stage 9
+  // take the last bit and saturate at stage 13
   logic [16:0] last_remainder;
   logic [16:0] last_divisor;
   logic [8:1]  last_quotient;
-  logic [7:0]  ratio_9;
+  logic [7:0]  ratio_13;
 
-  assign last_remainder = g_divide[8].remainder;
-  assign last_divisor = g_divide[8].divisor;
-  assign last_quotient = g_divide[8].quotient;
+  assign last_remainder = g_divide[12].remainder;
+  assign last_divisor = g_divide[12].divisor;
+  assign last_quotient = g_divide[12].quotient;
 
   always_comb begin
-    if (last_divisor == 17'd0) ratio_9 = 8'd0;
-    else if (last_quotient[8]) ratio_9 = 8'hFF;
-    else ratio_9 = {last_quotient[7:1], {last_remainder, 1'b0} >= {1'b0, last_divisor}};
+    if (last_divisor == 17'd0) ratio_13 = 8'd0;
+    else if (last_quotient[8]) ratio_13 = 8'hFF;
+    else ratio_13 = {last_quotient[7:1], {last_remainder, 1'b0} >= {1'b0, last_divisor}};
   end
 
   // carry the ratio to stage 15
-  for (genvar stage = 9; stage <= 15; stage++) begin : g_ratio
+  for (genvar stage = 13; stage <= 15; stage++) begin : g_ratio
     logic       stage_clk;
     logic [7:0] ratio_in;
     logic [7:0] ratio;
 
-    if (stage == 9) begin : g_first
-      assign ratio_in = ratio_9;
+    if (stage == 13) begin : g_first
+      assign ratio_in = ratio_13;
     end else begin : g_next
       assign ratio_in = g_ratio[stage-1].ratio;
     end

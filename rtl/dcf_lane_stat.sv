@@ -95,8 +95,8 @@ module dcf_lane_stat
     negative_o <= residual_o[16];
   end
 
-  // carry the residuals to stage 10
-  for (genvar stage = 4; stage <= 10; stage++) begin : g_carry
+  // carry the residuals to stage 9
+  for (genvar stage = 4; stage <= 9; stage++) begin : g_carry
     logic        stage_clk;
     logic [15:0] magnitude_n_in;
     logic [15:0] magnitude_o_in;
@@ -129,21 +129,45 @@ module dcf_lane_stat
     end
   end
 
-  // Stage 11 forms each residual product in two parts. A square of h * 256 + l is
+  // Stage 10 forms each residual product in two parts. A square of h * 256 + l is
   // {h * h, l * l} plus h * l shifted by 9, and the cross product is split in halves.
-  logic        stage11_clk;
+  logic        stage10_clk;
   logic [31:0] square_nn_outer;
   logic [15:0] square_nn_inner;
   logic [31:0] square_oo_outer;
   logic [15:0] square_oo_inner;
   logic [23:0] product_no_low;
   logic [23:0] product_no_high;
-  logic        negative_11;
+  logic        negative_10;
   logic [15:0] factor_n;
   logic [15:0] factor_o;
 
-  assign factor_n = g_carry[10].carry_magnitude_n;
-  assign factor_o = g_carry[10].carry_magnitude_o;
+  assign factor_n = g_carry[9].carry_magnitude_n;
+  assign factor_o = g_carry[9].carry_magnitude_o;
+
+  dcf_clock_gate u_stage10_gate (
+    .clk(clk),
+    .enable(stage_valid[9]),
+    .test_enable(test_scan_en),
+    .gated_clk(stage10_clk)
+  );
+
+  always_ff @(posedge stage10_clk) begin
+    square_nn_outer <= {square(factor_n[15:8]), square(factor_n[7:0])};
+    square_nn_inner <= factor_n[15:8] * factor_n[7:0];
+    square_oo_outer <= {square(factor_o[15:8]), square(factor_o[7:0])};
+    square_oo_inner <= factor_o[15:8] * factor_o[7:0];
+    product_no_low <= factor_n * factor_o[7:0];
+    product_no_high <= factor_n * factor_o[15:8];
+    negative_10 <= g_carry[9].carry_negative;
+  end
+
+  // add the parts at stage 11
+  logic        stage11_clk;
+  logic [31:0] product_nn;
+  logic [31:0] product_oo;
+  logic [31:0] product_no;
+  logic        negative_11;
 
   dcf_clock_gate u_stage11_gate (
     .clk(clk),
@@ -153,16 +177,13 @@ module dcf_lane_stat
   );
 
   always_ff @(posedge stage11_clk) begin
-    square_nn_outer <= {square(factor_n[15:8]), square(factor_n[7:0])};
-    square_nn_inner <= factor_n[15:8] * factor_n[7:0];
-    square_oo_outer <= {square(factor_o[15:8]), square(factor_o[7:0])};
-    square_oo_inner <= factor_o[15:8] * factor_o[7:0];
-    product_no_low <= factor_n * factor_o[7:0];
-    product_no_high <= factor_n * factor_o[15:8];
-    negative_11 <= g_carry[10].carry_negative;
+    product_nn <= square_nn_outer + {7'd0, square_nn_inner, 9'd0};
+    product_oo <= square_oo_outer + {7'd0, square_oo_inner, 9'd0};
+    product_no <= 32'(product_no_low) + {product_no_high, 8'd0};
+    negative_11 <= negative_10;
   end
 
-  // add the parts and normalize at stage 12
+  // normalize at stage 12
   logic  stage12_clk;
   norm_t norm_nn;
   norm_t norm_oo;
@@ -177,9 +198,9 @@ module dcf_lane_stat
   );
 
   always_ff @(posedge stage12_clk) begin
-    norm_nn <= norm12(square_nn_outer + {7'd0, square_nn_inner, 9'd0});
-    norm_oo <= norm12(square_oo_outer + {7'd0, square_oo_inner, 9'd0});
-    norm_no <= norm12(32'(product_no_low) + {product_no_high, 8'd0});
+    norm_nn <= norm12(product_nn);
+    norm_oo <= norm12(product_oo);
+    norm_no <= norm12(product_no);
     negative_12 <= negative_11;
   end
 
