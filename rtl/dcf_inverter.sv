@@ -161,38 +161,49 @@ module dcf_inverter #(
     end
   end
 
+  // Normalize every lane's pending request, so that the slot select comes last
+  norm_t [LANES-1:0] lane_norm_a, lane_norm_b, lane_norm_c;
+  logic  [LANES-1:0] lane_small;
+
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_normalize
+    logic [24:0] cov_magnitude;
+
+    // Negate by inverting every bit above the lowest one
+    always_comb begin
+      logic below;
+      below = 1'b0;
+      for (int i = 0; i < 25; i++) begin
+        cov_magnitude[i] = pending_cov[lane][i] ^ (pending_cov[lane][24] & below);
+        below            = below | pending_cov[lane][i];
+      end
+    end
+
+    assign lane_norm_a[lane] = norm12({8'd0, pending_var_n[lane]});
+    assign lane_norm_b[lane] = norm12({8'd0, pending_var_o[lane]});
+    assign lane_norm_c[lane] = norm12({7'd0, cov_magnitude});
+    assign lane_small[lane]  = (pending_var_n[lane][23:4] == 20'd0) || (pending_var_o[lane][23:4] == 20'd0);
+  end
+
   // Select the slot's request
-  logic [23:0] slot_var_n, slot_var_o;
-  logic [24:0] slot_cov, cov_magnitude;
-  norm_t       norm_a, norm_b, norm_c;
+  norm_t norm_a, norm_b, norm_c;
+  logic  slot_small, slot_cov_neg;
 
   always_comb begin
-    slot_var_n = '0;
-    slot_var_o = '0;
-    slot_cov   = '0;
+    norm_a       = '0;
+    norm_b       = '0;
+    norm_c       = '0;
+    slot_small   = 1'b0;
+    slot_cov_neg = 1'b0;
     for (int lane = 0; lane < LANES; lane++) begin
       if (slot[lane]) begin
-        slot_var_n |= pending_var_n[lane];
-        slot_var_o |= pending_var_o[lane];
-        slot_cov   |= pending_cov[lane];
+        norm_a       |= lane_norm_a[lane];
+        norm_b       |= lane_norm_b[lane];
+        norm_c       |= lane_norm_c[lane];
+        slot_small   |= lane_small[lane];
+        slot_cov_neg |= pending_cov[lane][24];
       end
     end
   end
-
-  // Negate by inverting every bit above the lowest one
-  always_comb begin
-    logic below;
-    below = 1'b0;
-    for (int i = 0; i < 25; i++) begin
-      cov_magnitude[i] = slot_cov[i] ^ (slot_cov[24] & below);
-      below            = below | slot_cov[i];
-    end
-  end
-
-  // Normalize a, b and |c|
-  assign norm_a = norm12({8'd0, slot_var_n});
-  assign norm_b = norm12({8'd0, slot_var_o});
-  assign norm_c = norm12({7'd0, cov_magnitude});
 
   logic [LANES-1:0]  s1_lane;
   logic              s1_clk;
@@ -214,8 +225,8 @@ module dcf_inverter #(
     s1_exp_a   <= norm_a.exp;
     s1_exp_b   <= norm_b.exp;
     s1_exp_c   <= norm_c.exp;
-    s1_small   <= (slot_var_n[23:4] == 20'd0) || (slot_var_o[23:4] == 20'd0);
-    s1_cov_neg <= slot_cov[24];
+    s1_small   <= slot_small;
+    s1_cov_neg <= slot_cov_neg;
   end
 
   // Compare the exponents of ab and cc. Shifting 2 * cc right by eab - ecc + 1
