@@ -571,9 +571,10 @@ The 512x64 macro is 784.48 by 191.34 um and the 512x32 macro 416.64 by
 The core height follows from the bands: 3 x (2 x 191.34 + 170) + 2 x 20 =
 1,698 um, rounded up to 450 rows of 3.78 um, 1,701.0 um. The core area is the
 macro area plus the placed standard-cell area, divided by the 53% utilization.
-The synthesized cells, with scan flops and ties, take about 1.37 mm2, and
-placement adds about 10%, so the core needs (2.040 + 1.505) / 0.53 = 6.69 mm2
-and is 3,932.6 um wide. The die adds 10 um on each side (3,953 by 1,723 um).
+The synthesized cells, with scan flops and ties, take about 1.45 mm2, and
+placement adds about 10%, so the core needs (2.040 + 1.591) / 0.53 = 6.85 mm2
+and is 4,027.2 um wide. The die adds 10 um on each side (4,048 by 1,723 um).
+The floorplan script derives these figures again from each synthesis.
 The macro field starts 500 um from the west edge, which leaves an east column
 of about 1,400 um for the lanes' statistic and class logic and the inverter.
 

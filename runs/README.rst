@@ -42,6 +42,22 @@ global and detailed routing, which no run has reached yet.
      - not run
      - not run
      - 1,450,010
+   * - placement_update (commit 8a45354, CI run from a clean checkout)
+     - placement
+     - -0.66
+     - -9.6
+     - not run
+     - not run
+     - not run
+     - 1,504,606
+   * - placement_inverter (commit 14cffbc, CI run from a clean checkout)
+     - placement
+     - -0.67
+     - -20.4
+     - not run
+     - not run
+     - not run
+     - 1,528,670
 
 The records:
 
@@ -49,8 +65,11 @@ The records:
 - ``placement_fetch.rst``: the fetch and accumulator paths after the first
   placement, and the RTL changes that followed.
 
-The placement_fetch run placed 99,522 cells (1.450 mm2) and 15 macros
-(2.040 mm2) in a core of 3,932.6 by 1,701.0 um (die 3,953 by 1,723 um), a
-utilization of 52.2%. Eight scan chains hold 1,276 to 1,277 flops each. The
-shift mode has 17.96 ns of setup slack and the mbist mode the same figures as
-func.
+- ``placement_update.rst``: the update path, the divider, the product
+  normalization and the inverter's slot select.
+
+The placement_inverter run, the latest, placed 102,805 cells (1.529 mm2) and
+15 macros (2.040 mm2) in a core of 4,027.2 by 1,701.0 um (die 4,048 by
+1,723 um), a utilization of 52.1%. Eight scan chains hold 1,400 to 1,401
+flops each (11,205 flops). The shift mode has 17.95 ns of setup slack and the
+mbist mode the same figures as func.

@@ -18,7 +18,7 @@ design review's findings with the tests that cover them are in
 
 ## Targets and results
 
-Figures come from the CI run of commit 046455f from a clean checkout (bench,
+Figures come from the CI run of commit 14cffbc from a clean checkout (bench,
 mutants, placement) unless a row names another run. The flow has reached
 detailed placement only, so no figure below comes from a routed or extracted
 layout, and the design is not signed off.
@@ -29,11 +29,11 @@ layout, and the design is not signed off.
 | Latency | at most 16 cycles, the same for every sample | 16 minimum, 16 maximum | bench `workload` |
 | Testbench | every run passes on the RTL | 10 of 10 runs | `make bench` |
 | Mutants | 26 of 30, and 14 of 20 in control logic | 29 of 30, 19 of 20 | `make bench` |
-| Cells | about 30,500 planned; sign-off ceiling 61,000, 1.5 times at synthesis | 64,056 standard cells at the first synthesis (runs/first_synthesis.rst); 99,522 placed with scan, ties and buffers | `scripts/count_cells.sh`, placement |
-| Utilization | 53% | 52.2% after placement | placement |
-| Scan | at least eight balanced chains | 8 chains of 1,276 to 1,277 flops, lockup latches between clocks | placement |
-| Setup after placement, slow corner | WNS no worse than -0.44 ns | func -1.15 ns (TNS -10.7 ns), shift +17.96 ns, mbist as func | runs/placement_fetch.rst |
-| Macro pins fed only by flops without asynchronous reset | required | 597 flops checked, none | `scripts/check_macro_fanin.py` |
+| Cells | about 30,500 planned; sign-off ceiling 61,000, 1.5 times at synthesis | 64,056 standard cells at the first synthesis (runs/first_synthesis.rst); 102,805 placed with scan, ties and buffers | `scripts/count_cells.sh`, placement |
+| Utilization | 53% | 52.1% after placement | placement |
+| Scan | at least eight balanced chains | 8 chains of 1,400 to 1,401 flops, lockup latches between clocks | placement |
+| Setup after placement, slow corner | WNS no worse than -0.44 ns | func -0.67 ns (TNS -20.4 ns), shift +17.95 ns, mbist as func | runs/placement_update.rst |
+| Macro pins fed only by flops without asynchronous reset | required | 597 flops checked, none with one | `scripts/check_macro_fanin.py` |
 | Setup and hold in every mode, both corners, routed | slack not negative | not run | |
 | Static IR drop | 1.6% per rail at the peak workload | not run | |
 | DRC, LVS, antennas, density on the filled GDS | clean | not run | |
@@ -48,9 +48,10 @@ flow through placement with its checks in CI.
 
 Open, each listed in signoff/pending where it has a figure:
 
-- Setup after placement misses the -0.44 ns target by 0.71 ns. The worst
-  paths are in the lanes' update datapath, where the lane logic spreads over
-  the wide east column (runs/placement_fetch.rst).
+- Setup after placement misses the -0.44 ns target by 0.23 ns, on the 12 by
+  16 cross product of the lanes' update alone (runs/placement_update.rst).
+  The lane logic spreads over the wide east column, because the 170 um
+  channels are too small for it.
 - The cell count is 2.1 times the plan's estimate (runs/first_synthesis.rst).
 - The Metal5 straps run over the macros only, not over the whole core.
 - Clock tree, routing, decap and spare cells, fill, the GDS, coverage and the
