@@ -11,6 +11,9 @@ clock loads thresholds and settings and runs memory BIST over the 15 macros.
 
 ![layout](runs/layout.png)
 
+The placed design of commit 14cffbc: macros in blue, standard cells in grey by
+density, three lane bands from top to bottom with samples entering on the west.
+
 The specification is [doc/specification.rst](doc/specification.rst), the
 ports and registers are in [doc/interface.rst](doc/interface.rst), and the
 design review's findings with the tests that cover them are in
