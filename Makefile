@@ -47,7 +47,12 @@ count-cells:
 OPENROAD_PYTHON := openroad -python -no_splash
 FINAL := $(RESULTS)/6_final
 
+# The ECO runs on the routed database and hands its result to the final stage as 6_1_fill.odb.
 layout:
+	flow/run.sh route
+	@if [ ! -e $(RESULTS)/6_1_fill.odb ] || [ $(RESULTS)/5_route.odb -nt $(RESULTS)/6_1_fill.odb ]; then \
+	  flow/run.sh run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=5_4_eco; fi
+	@test $(RESULTS)/6_1_fill.odb -nt $(RESULTS)/5_route.odb || { echo "FAIL the ECO wrote no database"; exit 1; }
 	flow/run.sh finish
 
 fill: layout

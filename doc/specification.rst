@@ -490,7 +490,17 @@ buffer drives at most eight sinks, since the cells' fanout limit of 8 applies
 to clock nets too. The lanes' registers are sliced by bit under the macros'
 pins, so the sinks of one gate can spread over the whole channel. Where a
 last-level buffer was left driving sinks far apart, or far from itself, the
-flow gives each group of sinks within 30 um a leaf buffer of its own.
+flow gives each group of sinks within 30 um a leaf buffer of its own. The
+trunk has a repeater every 500 um at most, because every extra repeater adds
+about 0.15 ns of insertion delay.
+
+In scan test one clock drives both clock ports, so the APB flops must be
+clocked with the core registers. The APB tree is small, and after the core
+tree is built the flow puts delay cells (sg13g2_dlygate4sd3_1) between the
+``apb_clk`` port and its tree until the APB flops' mean arrival is within
+0.15 ns of the core registers' mean at the slow corner. In functional mode the
+clocks are asynchronous and the APB port budgets count from the mean arrival,
+so the delay changes no functional timing.
 
 Resets
 ------

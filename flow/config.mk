@@ -55,8 +55,9 @@ export DCF_UTILIZATION = 0.53
 
 # Placement, the clock tree and repair add port, repair, clock and hold buffers, leaf buffers and spares.
 # The first full builds grew the standard-cell area by 10% over the synthesized netlist with its scan
-# flops and ties at placement and by 26 to 33% after the tree, so the core is sized for the final database.
-export DCF_PLACEMENT_GROWTH = 1.33
+# flops and ties at placement and by 26 to 33% after the tree. The routed 210 um build measured 26% and
+# 51.7% utilization at 33%, so the core is sized for 27%, which leaves a point for the ECO's buffers.
+export DCF_PLACEMENT_GROWTH = 1.27
 
 # The 170 um channels overflowed in global routing near the macros' pins, and their logic spread east.
 export DCF_CHANNEL_UM = 210
@@ -113,8 +114,10 @@ export SKIP_REPORT_METRICS = 1
 # The Liberty fanout limit of 8 binds the tree too, so leaves take eight sinks at most. The tree builder
 # takes the clock gates for macros and by default clusters them over 1.5 mm, which gave gated leaves
 # 0.6 ns of slew, so gates and macros are clustered within 100 um.
-# 16x buffers throughout took 0.23 mm2, so the tree is built of 8x buffers below a 16x root.
-export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -distance_between_buffers 100 \
+# 16x buffers throughout took 0.23 mm2, so the tree is built of 8x buffers below a 16x root. Repeaters every
+# 100 um put 30 buffers between the root and a gate (5.3 ns of insertion at placement); every 500 um gave
+# 3.8 ns, with the registers' arrivals spread 0.7 ns instead of 0.9 (1st to 99th percentile).
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -distance_between_buffers 500 \
                   -sink_clustering_size 8 -sink_clustering_max_diameter 50 \
                   -macro_clustering_size 4 -macro_clustering_max_diameter 100 \
                   -buf_list sg13g2_buf_8 -root_buf sg13g2_buf_16
@@ -123,6 +126,10 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(DCF_FLOW_DIR)/scripts/cts_post.tcl
 export HOLD_SLACK_MARGIN = 0.05
 
+# The APB tree is delayed to the core tree's mean arrival for scan test.
+export DCF_APB_DELAY_CELL = sg13g2_dlygate4sd3_1
+export DCF_APB_DELAY_TOLERANCE_NS = 0.15
+
 
 # global route
 # With 170 um channels a few hundred gcells stayed over capacity after the router's extra iterations, which
@@ -130,10 +137,15 @@ export HOLD_SLACK_MARGIN = 0.05
 export PRE_GLOBAL_ROUTE_TCL = $(DCF_FLOW_DIR)/scripts/grt_layers.tcl
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -allow_congestion -verbose
 
-# Repair at global route took an hour on this design and then stopped the router in its incremental pass
-# (GRT-0183, heap underflow during 3D maze routing), so it is skipped. Timing is repaired after the clock
-# tree and, where the routed parasitics ask for it, by ECO on the routed database.
+# The flow's own repair at global route took an hour on this design and then stopped the router in its
+# incremental pass (GRT-0183, heap underflow during 3D maze routing). It is replaced by a hook that buffers
+# against the global routes and repairs setup in a few passes, with the clock tree's non-default rules
+# taken off before routing. Antennas are repaired in the hook too, with a margin.
 export SKIP_INCREMENTAL_REPAIR = 1
+export POST_GLOBAL_ROUTE_TCL = $(DCF_FLOW_DIR)/scripts/grt_repair.tcl
+export DCF_GRT_SETUP_PASSES = 3
+export DCF_ANTENNA_MARGIN_PCT = 20
+export MAX_REPAIR_ANTENNAS_ITER_GRT =
 
 # Fillers only: decap cells are placed before detailed routing, and as fillers after it they break M1.b.
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
@@ -152,3 +164,11 @@ export DETAILED_ROUTE_END_ITERATION = 30
 # Antenna repair after detailed routing needs free sites for its diodes, and the decap and filler cells
 # placed before routing leave none (DPL-0036 on 152 diodes), so the repair at global route is the last.
 export SKIP_ANTENNA_REPAIR_POST_DRT = 1
+
+# ECO on the routed database
+# Repair against the extracted wires, legalize only new and resized cells, and route the nets they touch.
+export DCF_ECO_SETUP_PASSES = 10
+export DCF_ECO_HOLD_MARGIN_NS = 0.05
+
+# Sign-off limits clock edges at the registers to 150 ps at the typical corner, about 185 ps at the slow.
+export DCF_ECO_CLOCK_SLEW_NS = 0.16

@@ -4,6 +4,10 @@
 source $::env(DCF_FLOW_DIR)/scripts/clock_leaves.tcl
 detailed_placement
 
+# Delay the APB tree to the core tree's mean arrival.
+source $::env(DCF_FLOW_DIR)/scripts/apb_balance.tcl
+detailed_placement
+
 # Read the constraints again with the tree built, so that the port delays count from the registers' mean clock
 # arrival, and repair setup and hold against them.
 set ::clock_tree_built 1

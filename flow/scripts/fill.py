@@ -266,6 +266,21 @@ class Filler:
     def macro_exclude(self):
         return [self.layout.cell(name).cell_index() for name in sorted(self.macro_names)]
 
+    # Find the macros that draw on a metal
+    def macros_on(self, metal):
+        indexes = [index for index in self.layout.layer_indexes()
+                   if self.layout.get_info(index).layer == metal.layer]
+        region = db.Region()
+        count = 0
+        for box, index in self.macro_boxes:
+            cell = self.layout.cell(index)
+            if any(not cell.bbox(layer_index).empty() for layer_index in indexes):
+                region.insert(box)
+                count += 1
+        region.merge()
+        log(f"{metal.name}: {count} of {len(self.macro_boxes)} macros draw on the layer and take no fill")
+        return region
+
     def density_of_macros(self, layers):
         indexes = layer_indexes(self.layout, layers)
         result = {}
@@ -394,7 +409,7 @@ class Filler:
         trans = shapes(self.layout, self.top, [TRANS])
         nofill = shapes(self.layout, self.top, [(metal.layer, 23), NO_METAL_FILL])
         slits = shapes(self.layout, self.top, [(metal.layer, 24)], exclude=self.macro_exclude())
-        macros = self.macro_region
+        macros = self.macros_on(metal)
         inputs = {"area": area, "drawn": drawn, "trans": trans, "nofill": nofill, "macros": macros,
                   "slits": slits}
         script = f"""
@@ -408,7 +423,7 @@ class Filler:
         prepared = time.time()
 
         # Shapes over the macros often sit on the macros' own pins, so the larger of the two is taken
-        # and not the sum.
+        # and not the sum. Macros without shapes on the layer take fill and count like open area.
         density = self.density_of_macros([(metal.layer, 0)])
         in_macros = self.macro_area(tiles, density)
         drawn_area = {key: result["outside"].get(key, 0.0) + max(result["inside"].get(key, 0.0), in_macros[key])
@@ -569,7 +584,7 @@ def main():
     parser.add_argument("--core-margin", type=float, default=10.0,
                         help="distance from the die edge to the filled core in um")
     parser.add_argument("--macro", default=r"^RM_IHPSG13_",
-                        help="regular expression for macro cells kept free of fill")
+                        help="regular expression for macro cells, kept free of fill on the layers they draw on")
     parser.add_argument("--layers", default="FEOL," + ",".join(metal.name for metal in METALS),
                         help="comma-separated list of FEOL and metal names to fill")
     parser.add_argument("--margin", type=float, default=0.03,

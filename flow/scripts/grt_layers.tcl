@@ -8,3 +8,11 @@ set_global_routing_layer_adjustment Metal2 0.45
 set_global_routing_layer_adjustment Metal3 0.20
 set_global_routing_layer_adjustment Metal4 0.15
 set_global_routing_layer_adjustment Metal5 0.05
+
+# Take the clock tree's non-default rules off. With them, the router's incremental pass after repair
+# stopped with GRT-0183 (heap underflow in 3D maze routing) on a clock net.
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getNonDefaultRule] ne "NULL"} {
+    $net setNonDefaultRule NULL
+  }
+}

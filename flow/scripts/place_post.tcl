@@ -5,3 +5,6 @@ global_connect
 
 # Add the spare clusters.
 source $::env(DCF_FLOW_DIR)/scripts/spares.tcl
+
+# Buffer the scan-out ports.
+source $::env(DCF_FLOW_DIR)/scripts/scan_out_buffers.tcl

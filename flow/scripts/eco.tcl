@@ -1,0 +1,153 @@
+# Timing ECO on the routed database
+
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_route.odb 5_route.sdc
+set_thread_count $::env(NUM_CORES)
+set block [ord::get_db_block]
+
+# Read the constraints with the tree built, as after the clock tree.
+set ::clock_tree_built 1
+read_sdc $::env(DCF_SDC_DIR)/dace_dcf_flow.sdc
+set_propagated_clock [all_clocks]
+source $::env(PLATFORM_DIR)/setRC.tcl
+
+# Extract the routed wires, so that repair sees the detours around the macros.
+proc ::eco_extract {name} {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $::env(RESULTS_DIR)/$name.spef
+  read_spef $::env(RESULTS_DIR)/$name.spef
+}
+
+proc ::eco_report {label} {
+  puts "eco: $label"
+  report_worst_slack -max
+  report_worst_slack -min
+  report_tns
+  report_check_types -max_slew -max_capacitance -max_fanout -violators -format end
+}
+
+::eco_extract eco_before
+::eco_report "routed database before the ECO"
+
+# Record each net's pins and their places, and each cell's master and place.
+proc ::eco_net_shapes {block} {
+  set shapes [dict create]
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    set pins {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      lappend pins "[$inst getName]/[[$iterm getMTerm] getName]@[join [$inst getLocation] ,]/[$inst getOrient]"
+    }
+    foreach bterm [$net getBTerms] {
+      lappend pins [$bterm getName]
+    }
+    dict set shapes [$net getName] [lsort $pins]
+  }
+  return $shapes
+}
+set nets_before [::eco_net_shapes $block]
+set cells_before [dict create]
+foreach inst [$block getInsts] {
+  dict set cells_before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+
+# Route globally again and estimate from the global routes. The resizer builds its buffer trees on
+# estimated wires only, and from the extracted parasitics alone it fell back to wire-load models and
+# could not buffer the long nets (RSZ-0075).
+source $::env(FASTROUTE_TCL)
+source $::env(DCF_FLOW_DIR)/scripts/grt_layers.tcl
+global_route {*}$::env(GLOBAL_ROUTE_ARGS)
+estimate_parasitics -global_routing
+::eco_report "global routes of the routed database"
+
+# Take out the fillers and decap cells, so that new and resized cells find room.
+remove_fillers
+global_route -start_incremental
+
+# Buffer and size, then repair setup and hold. Liberty's fanout limit of 8 binds the scan enable's
+# buffers too, which the functional constraints hold constant.
+set_max_fanout 8 [current_design]
+repair_design_helper
+repair_timing_helper -setup -max_passes $::env(DCF_ECO_SETUP_PASSES)
+repair_timing_helper -hold -hold_margin $::env(DCF_ECO_HOLD_MARGIN_NS)
+
+# Upsize the clock drivers whose registers see slow clock edges.
+set slow_drivers [dict create]
+foreach pin [all_registers -edge_triggered -clock_pins] {
+  if {[get_property $pin slew_max_rise] <= $::env(DCF_ECO_CLOCK_SLEW_NS)} continue
+  foreach driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction==output"] {
+    set cell [get_cells -of_objects $driver]
+    dict set slow_drivers [get_full_name $cell] $cell
+  }
+}
+set buffer_sizes {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+dict for {name cell} $slow_drivers {
+  set size [lsearch $buffer_sizes [get_property $cell ref_name]]
+  if {$size < 0 || $size == [llength $buffer_sizes] - 1} {
+    puts "eco: clock driver $name ([get_property $cell ref_name]) left as it is"
+    continue
+  }
+  set larger [lindex $buffer_sizes [expr {$size + 1}]]
+  replace_cell $cell $larger
+  puts "eco: clock driver $name upsized to $larger"
+}
+
+# Legalize only the new and resized cells. Every other cell stays where it was routed.
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $cells_before $name] || [$inst isFixed]} continue
+  if {[dict get $cells_before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# Destroy the wires of every net whose pins changed or moved, and route them again.
+set nets_after [::eco_net_shapes $block]
+set changed 0
+dict for {name pins} $nets_after {
+  if {[dict exists $nets_before $name] && [dict get $nets_before $name] eq $pins} continue
+  set net [$block findNet $name]
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+  incr changed
+}
+puts "eco: $changed nets changed, [llength $locked] cells kept in place"
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
+
+# Repair antennas on the global routes of every net with a margin, as at global routing.
+repair_antennas -iterations 5 -ratio_margin $::env(DCF_ANTENNA_MARGIN_PCT)
+check_placement -verbose
+
+# Put the decap cells and fillers back before the router.
+source $::env(DCF_FLOW_DIR)/scripts/decap.tcl
+
+# Route the changed nets.
+set route_args [list -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt \
+  -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1]
+if {[env_var_exists_and_non_empty VIA_IN_PIN_MIN_LAYER]} {
+  lappend route_args -via_in_pin_bottom_layer $::env(VIA_IN_PIN_MIN_LAYER)
+}
+if {[env_var_exists_and_non_empty VIA_IN_PIN_MAX_LAYER]} {
+  lappend route_args -via_in_pin_top_layer $::env(VIA_IN_PIN_MAX_LAYER)
+}
+detailed_route {*}$route_args
+check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
+if {![design_is_routed]} {
+  utl::error FLW 950 "eco: the design has unrouted nets"
+}
+
+# Report on new extracted parasitics, and hand the database to the final stage.
+::eco_extract eco_after
+::eco_report "routed database after the ECO"
+orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
+orfs_write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc

@@ -1,0 +1,30 @@
+# Repair on global routes
+
+# Nets that cross a macro row reach the other side through the gaps between macros, so their routes run
+# far longer than the placement estimate. Buffer and size against the global routes, then repair setup in
+# a bounded number of passes, since a full repair at this stage took an hour.
+estimate_parasitics -global_routing
+report_worst_slack -max
+report_check_types -max_slew -max_capacitance -max_fanout -violators -format end
+
+global_route -start_incremental
+repair_design_helper
+detailed_placement
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_design.rpt
+
+estimate_parasitics -global_routing
+global_route -start_incremental
+repair_timing_helper -setup -max_passes $::env(DCF_GRT_SETUP_PASSES)
+detailed_placement
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_timing.rpt
+
+# Repair antennas with a margin, because the detailed routes come out longer than the global ones. The
+# first build repaired to zero on the global routes and had 76 nets over the limit once routed.
+repair_antennas -iterations 5 -ratio_margin $::env(DCF_ANTENNA_MARGIN_PCT)
+check_placement -verbose
+check_antennas -report_file $::env(REPORTS_DIR)/grt_antennas.log
+
+estimate_parasitics -global_routing
+report_worst_slack -max
+report_worst_slack -min
+report_check_types -max_slew -max_capacitance -max_fanout -violators -format end
