@@ -124,8 +124,10 @@ dict for {name pins} $nets_after {
 puts "eco: $changed nets changed, [llength $locked] cells kept in place"
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
 
-# Repair antennas on the global routes of every net with a margin, as at global routing.
-repair_antennas -iterations 5 -ratio_margin $::env(DCF_ANTENNA_MARGIN_PCT)
+# Repair antennas with a margin, as at global routing. The repair reads the routed wires where they
+# remain. Jumpers are not used: on the routed database they left non-orthogonal wires on four port nets,
+# which stopped the router (DRT-1010).
+repair_antennas -iterations 1 -ratio_margin $::env(DCF_ANTENNA_MARGIN_PCT) -diode_only
 check_placement -verbose
 
 # Put the decap cells and fillers back before the router.
