@@ -11,7 +11,7 @@ read_sdc $::env(DCF_SDC_DIR)/dace_dcf_flow.sdc
 set_propagated_clock [all_clocks]
 source $::env(PLATFORM_DIR)/setRC.tcl
 
-# Extract the routed wires, so that repair sees the detours around the macros.
+# Extract the routed wires for the report at the end.
 proc ::eco_extract {name} {
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $::env(RCX_RULES)
@@ -26,9 +26,6 @@ proc ::eco_report {label} {
   report_tns
   report_check_types -max_slew -max_capacitance -max_fanout -violators -format end
 }
-
-::eco_extract eco_before
-::eco_report "routed database before the ECO"
 
 # Record each net's pins and their places, and each cell's master and place.
 proc ::eco_net_shapes {block} {
@@ -54,8 +51,9 @@ foreach inst [$block getInsts] {
 }
 
 # Route globally again and estimate from the global routes. The resizer builds its buffer trees on
-# estimated wires only, and from the extracted parasitics alone it fell back to wire-load models and
-# could not buffer the long nets (RSZ-0075).
+# estimated wires only: from extracted parasitics alone it fell back to wire-load models and could not
+# buffer the long nets (RSZ-0075), and with both it stopped (EST-0104, inconsistent parasitics state).
+# The extracted parasitics are read only at the end, for the report.
 source $::env(FASTROUTE_TCL)
 source $::env(DCF_FLOW_DIR)/scripts/grt_layers.tcl
 global_route {*}$::env(GLOBAL_ROUTE_ARGS)
@@ -148,8 +146,8 @@ if {![design_is_routed]} {
   utl::error FLW 950 "eco: the design has unrouted nets"
 }
 
-# Report on new extracted parasitics, and hand the database to the final stage.
-::eco_extract eco_after
-::eco_report "routed database after the ECO"
+# Hand the database to the final stage, and report on extracted parasitics.
 orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
 orfs_write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
+::eco_extract eco_after
+::eco_report "routed database after the ECO"
