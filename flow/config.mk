@@ -115,9 +115,11 @@ export SKIP_REPORT_METRICS = 1
 # takes the clock gates for macros and by default clusters them over 1.5 mm, which gave gated leaves
 # 0.6 ns of slew, so gates and macros are clustered within 100 um.
 # 16x buffers throughout took 0.23 mm2, so the tree is built of 8x buffers below a 16x root. Repeaters every
-# 100 um put 30 buffers between the root and a gate (5.3 ns of insertion at placement); every 500 um gave
-# 3.8 ns, with the registers' arrivals spread 0.7 ns instead of 0.9 (1st to 99th percentile).
+# 100 um put 30 buffers between the root and a gate (5.3 ns of insertion at placement). Every 500 um gave
+# 3.8 ns, but left branch points driving up to 32 buffers, over the fanout limit, so branch points get
+# buffers of their own within 100 um (4.6 ns, no clock net over eight loads).
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -distance_between_buffers 500 \
+                  -branching_point_buffers_distance 100 \
                   -sink_clustering_size 8 -sink_clustering_max_diameter 50 \
                   -macro_clustering_size 4 -macro_clustering_max_diameter 100 \
                   -buf_list sg13g2_buf_8 -root_buf sg13g2_buf_16

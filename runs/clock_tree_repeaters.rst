@@ -25,40 +25,85 @@ leaf split and repair):
    :header-rows: 1
 
    * - Repeater distance
+     - Branch-point buffers
      - Clock buffers
-     - Delay buffers
+     - Clock nets over 8 loads
      - Register mean (ns)
      - 1st to 99th percentile (ns)
      - SRAM clock pins (ns)
      - Setup WNS (ns)
    * - 100 um (route_pass3's setting)
+     - none
      - 6,372
-     - 373
+     - 0
      - 5.25
      - 4.88 to 5.74
      - 5.16 to 5.90
      - -2.89
+   * - 200 um
+     - none
+     - 5,299
+     - 8, up to 32
+     - 
+     - 
+     - 
+     - -2.17
    * - 300 um
+     - none
      - 5,032
-     - 269
+     - 21, up to 32
      - 4.06
      - 3.74 to 4.59
      - 3.92 to 4.74
      - -1.84
    * - 500 um
+     - none
      - 4,853
-     - 264
+     - not counted
      - 3.75
      - 3.44 to 4.14
      - 3.66 to 4.28
      - -1.51
+   * - 500 um
+     - within 300 um
+     - 5,663
+     - 21, up to 32
+     - 4.50
+     - 4.10 to 4.82
+     - 4.33 to 4.91
+     - -2.36
+   * - 500 um
+     - within 200 um
+     - 5,938
+     - 19, up to 32
+     - 4.55
+     - 4.24 to 4.95
+     - 4.44 to 5.05
+     - -2.36
+   * - 500 um (the flow's setting)
+     - within 100 um
+     - 6,489
+     - 0
+     - 4.58
+     - 4.25 to 5.03
+     - 4.38 to 5.15
+     - -2.37
 
-The flow now builds the tree with 500 um between repeaters. With 300 um, the
-options ``-balance_levels`` and ``-delay_buffer_derate 0.3`` built exactly
-the same tree as without them, so neither is used. The insertion delay is
-still above the specification's 2.5 ns: the clock input alone takes 0.47 ns
-(the port net runs 165 fF from the west edge), and most registers sit behind
-a clock gate with four or five levels of its own below the top tree.
+The first build with 500 um and no branch-point buffers (run pass4 at its
+first clock tree) reached global routing with 42 clock buffers driving 16 or
+32 loads, over the fanout limit of 8 that sign-off applies to every net::
+
+    clkbuf_0_g_lane[0].u_lane.u_stat.stage10_clk/X      8     32    -24 (VIOLATED)
+
+With fewer repeaters, the tree builder's branch points at the top of a gated
+tree drive the whole next level. Only buffers at branch points within 100 um
+kept every clock net to eight loads, so the flow uses that, at 4.6 ns of
+mean insertion against 5.25 ns with the old setting. The options
+``-balance_levels`` and ``-delay_buffer_derate 0.3`` built exactly the same
+tree as without them at 300 um, so neither is used. The insertion delay stays
+above the specification's 2.5 ns: the clock input alone takes 0.47 ns (the
+port net runs 165 fF from the west edge), and most registers sit behind a
+clock gate with four or five levels of its own below the top tree.
 
 APB delay
 ---------
@@ -67,8 +112,10 @@ The APB tree has 84 flops and arrives about 2.7 ns before the core tree.
 ``flow/scripts/apb_balance.tcl`` now puts delay cells between the
 ``apb_clk`` port and its tree after the core tree is built, one at a time,
 until the APB flops' mean arrival is within 0.15 ns of the core registers'
-mean. On the 500 um tree above it took four ``sg13g2_dlygate4sd3_1`` cells,
-from 1.06 to 3.65 ns against a core mean of 3.75 ns. In functional mode the
+mean. On the 500 um tree without branch-point buffers it took four
+``sg13g2_dlygate4sd3_1`` cells, from 1.06 to 3.65 ns against a core mean of
+3.75 ns, and in the flow's first pass4 tree four, from 1.22 to 3.80 ns
+against 3.84 ns. In functional mode the
 two clocks are asynchronous, and the APB port budgets count from the mean
 arrival, so the delay costs nothing there.
 

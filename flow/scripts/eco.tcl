@@ -50,18 +50,19 @@ foreach inst [$block getInsts] {
   dict set cells_before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
 
+# Take out the fillers and decap cells, so that new and resized cells find room. This comes before the
+# estimate: removed after it, the resizer stopped on the changed database (EST-0104).
+remove_fillers
+
 # Route globally again and estimate from the global routes. The resizer builds its buffer trees on
-# estimated wires only: from extracted parasitics alone it fell back to wire-load models and could not
-# buffer the long nets (RSZ-0075), and with both it stopped (EST-0104, inconsistent parasitics state).
-# The extracted parasitics are read only at the end, for the report.
+# estimated wires only: from extracted parasitics it fell back to wire-load models and could not buffer
+# the long nets (RSZ-0075). The extracted parasitics are read only at the end, for the report.
 source $::env(FASTROUTE_TCL)
 source $::env(DCF_FLOW_DIR)/scripts/grt_layers.tcl
 global_route {*}$::env(GLOBAL_ROUTE_ARGS)
 estimate_parasitics -global_routing
 ::eco_report "global routes of the routed database"
 
-# Take out the fillers and decap cells, so that new and resized cells find room.
-remove_fillers
 global_route -start_incremental
 
 # Buffer and size, then repair setup and hold. Liberty's fanout limit of 8 binds the scan enable's
