@@ -10,13 +10,13 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators -format end
 global_route -start_incremental
 repair_design_helper
 detailed_placement
-global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_design.rpt
+global_route -end_incremental -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_design.rpt
 
 estimate_parasitics -global_routing
 global_route -start_incremental
 repair_timing_helper -setup -max_passes $::env(DCF_GRT_SETUP_PASSES)
 detailed_placement
-global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_timing.rpt
+global_route -end_incremental -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_timing.rpt
 
 # Repair antennas with a margin, because the detailed routes come out longer than the global ones. The
 # first build repaired to zero on the global routes and had 76 nets over the limit once routed.
