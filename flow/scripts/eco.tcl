@@ -66,8 +66,10 @@ estimate_parasitics -global_routing
 global_route -start_incremental
 
 # Buffer and size, then repair setup and hold. Liberty's fanout limit of 8 binds the scan enable's
-# buffers too, which the functional constraints hold constant.
+# buffers too, which the functional constraints hold constant. Slew is held to the same bound as at
+# global routing.
 set_max_fanout 8 [current_design]
+set_max_transition $::env(DCF_REPAIR_SLEW_NS) [current_design]
 repair_design_helper
 repair_timing_helper -setup -max_passes $::env(DCF_ECO_SETUP_PASSES)
 repair_timing_helper -hold -hold_margin $::env(DCF_ECO_HOLD_MARGIN_NS)
