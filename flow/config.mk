@@ -145,7 +145,6 @@ export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_ste
 # taken off before routing. Antennas are repaired in the hook too, with a margin.
 export SKIP_INCREMENTAL_REPAIR = 1
 export POST_GLOBAL_ROUTE_TCL = $(DCF_FLOW_DIR)/scripts/grt_repair.tcl
-export DCF_REPAIR_SLEW_NS = 0.75
 export DCF_GRT_SETUP_PASSES = 3
 export DCF_ANTENNA_MARGIN_PCT = 20
 export MAX_REPAIR_ANTENNAS_ITER_GRT =

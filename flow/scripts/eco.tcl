@@ -69,7 +69,8 @@ global_route -start_incremental
 # buffers too, which the functional constraints hold constant. Slew is held to the same bound as at
 # global routing.
 set_max_fanout 8 [current_design]
-set_max_transition $::env(DCF_REPAIR_SLEW_NS) [current_design]
+set repair_slew_ns 0.75
+set_max_transition $repair_slew_ns [current_design]
 repair_design_helper
 repair_timing_helper -setup -max_passes $::env(DCF_ECO_SETUP_PASSES)
 repair_timing_helper -hold -hold_margin $::env(DCF_ECO_HOLD_MARGIN_NS)

@@ -10,7 +10,8 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators -format end
 # Hold every net to 0.75 ns of slew while repairing, well inside Liberty's 2.5 ns. Nets across a macro row
 # stayed under the Liberty limit behind single gates (0.28 pF at 1.7 ns, 0.24 pF at 3.1 ns) and cost the
 # inverter's first stage 2.2 ns, and repair_timing alone did not buffer them.
-set_max_transition $::env(DCF_REPAIR_SLEW_NS) [current_design]
+set repair_slew_ns 0.75
+set_max_transition $repair_slew_ns [current_design]
 global_route -start_incremental
 repair_design_helper
 detailed_placement
