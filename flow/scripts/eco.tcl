@@ -50,19 +50,14 @@ foreach inst [$block getInsts] {
   dict set cells_before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
 
-# Take out the fillers and decap cells, so that new and resized cells find room. This comes before the
-# estimate: removed after it, the resizer stopped on the changed database (EST-0104).
+# Take out the fillers and decap cells, so that new and resized cells find room, and estimate the wires
+# from the placement. The routed wires stay as they are, and the global router, which counts them as
+# used, only routes the nets that change. Extracted parasitics left the resizer on wire-load models,
+# unable to buffer long nets (RSZ-0075). A fresh global route in this session saw every routed net as
+# done and estimated nothing, and the fillers removed after an estimate stopped the resizer (EST-0104).
 remove_fillers
-
-# Route globally again and estimate from the global routes. The resizer builds its buffer trees on
-# estimated wires only: from extracted parasitics it fell back to wire-load models and could not buffer
-# the long nets (RSZ-0075). The extracted parasitics are read only at the end, for the report.
-source $::env(FASTROUTE_TCL)
-source $::env(DCF_FLOW_DIR)/scripts/grt_layers.tcl
-global_route {*}$::env(GLOBAL_ROUTE_ARGS)
-estimate_parasitics -global_routing
-::eco_report "global routes of the routed database"
-
+estimate_parasitics -placement
+::eco_report "placement estimate of the routed database"
 global_route -start_incremental
 
 # Buffer and size, then repair setup and hold. Liberty's fanout limit of 8 binds the scan enable's

@@ -23,6 +23,14 @@ repair_timing_helper -setup -max_passes $::env(DCF_GRT_SETUP_PASSES)
 detailed_placement
 global_route -end_incremental -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_timing.rpt
 
+# Mend hold here, so that the router lays the hold buffers with everything else. The ECO on the routed
+# database then has only what the extracted wires add.
+estimate_parasitics -global_routing
+global_route -start_incremental
+repair_timing_helper -hold
+detailed_placement
+global_route -end_incremental -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_hold.rpt
+
 # Repair antennas with a margin, because the detailed routes come out longer than the global ones. The
 # first build repaired to zero on the global routes and had 76 nets over the limit once routed.
 repair_antennas -iterations 5 -ratio_margin $::env(DCF_ANTENNA_MARGIN_PCT)
