@@ -184,6 +184,7 @@ class Staging:
         self.elements = {}
         self.areas = {}
         self.index_map = {}
+        self.removed = 0
 
     def element(self, name, boxes):
         staged = fill_cell(self.scratch, name, boxes)
@@ -207,6 +208,24 @@ class Staging:
 
     def discard(self, cell):
         self.scratch.delete_cell(cell.cell_index())
+
+    # Remove the placements of an element that touch any of the boxes
+    def remove(self, cell, element, boxes):
+        footprint = element.bbox()
+        removed = 0
+        for instance in list(cell.each_inst()):
+            if instance.cell_index != element.cell_index():
+                continue
+            if not any(instance.bbox().touches(box) for box in boxes):
+                continue
+            kept = [trans for trans in instance.cell_inst.each_trans()
+                    if not any(footprint.transformed(trans).touches(box) for box in boxes)]
+            removed += instance.cell_inst.size() - len(kept)
+            instance.delete()
+            for trans in kept:
+                cell.insert(db.CellInstArray(element.cell_index(), trans))
+        self.removed += removed
+        return removed
 
     def commit(self, cells, holder):
         for cell in cells:
@@ -454,13 +473,26 @@ class Filler:
             element, footprint, anchor = elements[size]
             return staging.fill(free[key], element, footprint, step_x, step_y, anchor)
 
+        # Find fill closer than the filler space rule allows
+        def too_close(cell):
+            placed = staging.placed(cell, metal.layer)
+            placed.min_coherence = True
+            return [edge.bbox() for pair in placed.space_check(fill_space).each()
+                    for edge in (pair.first, pair.second)]
+
         # Bars align to each leftover polygon, so the leftovers are put on the manufacturing grid and
-        # kept half a fill space inside the tile.
+        # kept half a fill space inside the tile. KLayout picks the origin per polygon, and per part where
+        # it cuts a polygon at a narrow neck, so bars of neighbouring parts can end up closer than the
+        # fill space. Those bars are dropped.
         def bar_fill(key, cell):
             rest = free[key] - staging.placed(cell, metal.layer).sized(fill_space)
             rest &= db.Region(tiles[key].enlarged(-half, -half))
             rest = rest.snapped(grid, grid).sized(-grid)
-            return staging.fill(rest, bar_element, bar, bar_x, bar_y, None, cell)
+            staging.fill(rest, bar_element, bar, bar_x, bar_y, None, cell)
+            close = too_close(cell)
+            while close and staging.remove(cell, bar_element, close):
+                close = too_close(cell)
+            return cell
 
         # Measure each tile with the largest box
         largest = metal.sizes[0]
@@ -505,7 +537,8 @@ class Filler:
         self.top.insert(db.CellInstArray(holder.cell_index(), db.Trans()))
 
         self.record(metal.name, metal.density, tiles, drawn_area, filled)
-        log(f"{metal.name}: {count_fill(holder)} boxes, tiles {prepared - start:.1f} s, "
+        log(f"{metal.name}: {count_fill(holder)} boxes, {staging.removed} bars dropped for spacing, "
+            f"tiles {prepared - start:.1f} s, "
             f"fill {time.time() - prepared:.1f} s")
 
     # Set tile targets from the window limits
