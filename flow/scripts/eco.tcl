@@ -58,7 +58,7 @@ foreach inst [$block getInsts] {
 remove_fillers
 estimate_parasitics -placement
 ::eco_report "placement estimate of the routed database"
-global_route -start_incremental
+global_route -start_incremental -allow_congestion
 
 # Buffer and size, then repair setup and hold. Liberty's fanout limit of 8 binds the scan enable's
 # buffers too, which the functional constraints hold constant. Slew is held to the same bound as at
@@ -128,8 +128,11 @@ global_route -end_incremental -allow_congestion -congestion_report_file $::env(R
 repair_antennas -iterations 1 -ratio_margin $::env(DCF_ANTENNA_MARGIN_PCT) -diode_only
 check_placement -verbose
 
-# Put the decap cells and fillers back before the router.
+# Put the decap cells and fillers back before the router, and let the router take the few gcells that
+# the incremental route left over capacity.
 source $::env(DCF_FLOW_DIR)/scripts/decap.tcl
+source $::env(DCF_FLOW_DIR)/scripts/guides.tcl
+::accept_congested_guides
 
 # Route the changed nets.
 set route_args [list -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt \

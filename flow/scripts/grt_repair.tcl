@@ -12,13 +12,13 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators -format end
 # inverter's first stage 2.2 ns, and repair_timing alone did not buffer them.
 set repair_slew_ns 0.75
 set_max_transition $repair_slew_ns [current_design]
-global_route -start_incremental
+global_route -start_incremental -allow_congestion
 repair_design_helper
 detailed_placement
 global_route -end_incremental -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_design.rpt
 
 estimate_parasitics -global_routing
-global_route -start_incremental
+global_route -start_incremental -allow_congestion
 repair_timing_helper -setup -max_passes $::env(DCF_GRT_SETUP_PASSES)
 detailed_placement
 global_route -end_incremental -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_timing.rpt
@@ -26,7 +26,7 @@ global_route -end_incremental -allow_congestion -congestion_report_file $::env(R
 # Mend hold here, so that the router lays the hold buffers with everything else. The ECO on the routed
 # database then has only what the extracted wires add.
 estimate_parasitics -global_routing
-global_route -start_incremental
+global_route -start_incremental -allow_congestion
 repair_timing_helper -hold
 detailed_placement
 global_route -end_incremental -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_hold.rpt
@@ -41,3 +41,7 @@ estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min
 report_check_types -max_slew -max_capacitance -max_fanout -violators -format end
+
+# Let the router take the few gcells that the incremental routes left over capacity.
+source $::env(DCF_FLOW_DIR)/scripts/guides.tcl
+::accept_congested_guides
