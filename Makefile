@@ -7,7 +7,7 @@ RESULTS := build/flow/results/ihp-sg13g2/dace_dcf/base
 export NUM_CORES ?= 8
 
 .PHONY: ci model-test cases bench flow-ci macro-fanin synth place count-cells clean \
-        layout fill layout-targets scan-sim xprop signoff-checks signoff
+        layout eco fill layout-targets scan-sim xprop signoff-checks signoff
 
 # Checks of every landing
 ci: model-test bench xprop flow-ci macro-fanin
@@ -47,11 +47,14 @@ count-cells:
 OPENROAD_PYTHON := openroad -python -no_splash
 FINAL := $(RESULTS)/6_final
 
-# The ECO runs on the routed database and hands its result to the final stage as 6_1_fill.odb.
 layout:
+	flow/run.sh finish
+
+# Timing ECO on the routed database, handed to the final stage as 6_1_fill.odb. It is not yet part of
+# the layout target: its detailed route stops on pins left without access points (DRT-1231).
+eco:
 	flow/run.sh route
-	@if [ ! -e $(RESULTS)/6_1_fill.odb ] || [ $(RESULTS)/5_route.odb -nt $(RESULTS)/6_1_fill.odb ]; then \
-	  flow/run.sh run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=5_4_eco; fi
+	flow/run.sh run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
 	@test $(RESULTS)/6_1_fill.odb -nt $(RESULTS)/5_route.odb || { echo "FAIL the ECO wrote no database"; exit 1; }
 	flow/run.sh finish
 
