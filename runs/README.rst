@@ -117,6 +117,39 @@ otherwise.
      - 0 router markers; 76 antenna nets
      - utilization 51.7%
 
+   * - cts_repeaters (pass3 placement, scratch builds of the tree)
+     - clock tree
+     - -2.89 to -1.51 (before repair)
+     - 
+     - 
+     - not run
+     - not run
+     - 4,853 to 6,489 clock buffers
+   * - pass4 (commit d44627b, growth 1.27, 500 um repeaters)
+     - global route
+     - +0.004 after the tree; -5.34 at global route
+     - 
+     - +0.05 after the tree; -2.09 at global route
+     - 0
+     - not run
+     - utilization 49.0% placed
+   * - pass4 (commit a204467, branch-point buffers, 0.75 ns slew in repair)
+     - global route
+     - +0.008 after the tree; -2.11 at global route
+     - -300.6
+     - +0.05 after the tree
+     - 0 (incremental routes a few gcells over)
+     - not run
+     - 
+   * - pass4a (pass4's first global route with branch-point buffers, routed)
+     - detailed route
+     - see route_pass4.rst
+     - 
+     - 
+     - 
+     - 
+     - 
+
 The records:
 
 - ``first_synthesis.rst``: cells per unit, and why ``LANES`` stays 3.
@@ -133,6 +166,10 @@ The records:
 - ``route_first.rst``: the first full pass through global and detailed
   routing, the stops on the way, and what sign-off found on the routed
   database.
+- ``clock_tree_repeaters.rst``: repeater distance, branch-point buffers and
+  the APB clock delay for scan test.
+- ``route_pass4.rst``: the second full pass, repair on the global routes and
+  the ECO stage.
 
 The route_pass3 run, the latest, has a core of 4,156.32 by 1,818.18 um (die
 4,177 by 1,840 um) with 210 um channels, 51.7% utilization without fillers

@@ -3,10 +3,14 @@ include = "signoff/dace_dcf.limits.toml"
 design = "design.json"
 patience = 4
 
+# The flow's work folder; another build is judged with -D flow=FOLDER.
+[vars]
+flow = "build/flow"
+
 [files]
-synth = "build/flow/results/ihp-sg13g2/dace_dcf/base/1_2_yosys.v"
-odb = "build/flow/results/ihp-sg13g2/dace_dcf/base/6_final.odb"
-gds = "build/flow/results/ihp-sg13g2/dace_dcf/base/6_final_fill.gds"
+synth = "$flow/results/ihp-sg13g2/dace_dcf/base/1_2_yosys.v"
+odb = "$flow/results/ihp-sg13g2/dace_dcf/base/6_final.odb"
+gds = "$flow/results/ihp-sg13g2/dace_dcf/base/6_final_fill.gds"
 
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"

@@ -143,7 +143,32 @@ if {[env_var_exists_and_non_empty VIA_IN_PIN_MIN_LAYER]} {
 if {[env_var_exists_and_non_empty VIA_IN_PIN_MAX_LAYER]} {
   lappend route_args -via_in_pin_top_layer $::env(VIA_IN_PIN_MAX_LAYER)
 }
-detailed_route {*}$route_args
+
+# A pin of an untouched cell beside a change can lose its access points, and the router then stops on it
+# (DRT-1231). Destroy the wires of those pins' nets, read from this run's log, and route again.
+set route_log [file join $::env(LOG_DIR) $::env(RUN_LOG_NAME_STEM).log]
+for {set attempt 1} {1} {incr attempt} {
+  if {![catch {detailed_route {*}$route_args} message]} break
+  set stream [open $route_log]
+  set text [read $stream]
+  close $stream
+  set pins {}
+  foreach {match pin} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $text] {
+    lappend pins $pin
+  }
+  set nets {}
+  foreach pin [lsort -unique $pins] {
+    set iterm [$block findITerm $pin]
+    if {$iterm ne "NULL" && [$iterm getNet] ne "NULL" && [[$iterm getNet] getWire] ne "NULL"} {
+      odb::dbWire_destroy [[$iterm getNet] getWire]
+      lappend nets [[$iterm getNet] getName]
+    }
+  }
+  if {$attempt >= 3 || ![llength $nets]} {
+    utl::error FLW 951 "eco: detailed routing stopped: $message"
+  }
+  puts "eco: route attempt $attempt stopped on pins without access; wires of [llength $nets] nets destroyed"
+}
 check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
 if {![design_is_routed]} {
   utl::error FLW 950 "eco: the design has unrouted nets"
