@@ -92,9 +92,13 @@ xprop:
 signoff-checks: xprop layout-targets scan-sim
 	$(PYTHON) scripts/check_macro_fanin.py $(FINAL).v
 
-# Run sign-off and every own check, then fail if any of them failed.
-signoff: fill
+# Fill, run sign-off and every own check, then fail if any of them failed. The fill script writes its GDS
+# even when its estimate misses a density rule, so sign-off still runs on it.
+signoff: layout
 	status=0; \
+	rm -f $(FINAL)_fill.gds; \
+	$(PYTHON_EXE) flow/scripts/fill.py $(FINAL).gds $(FINAL)_fill.gds || status=1; \
+	test -s $(FINAL)_fill.gds || exit 1; \
 	signoff run $(SIGNOFF) -j $(NUM_CORES) || status=1; \
 	$(MAKE) --no-print-directory signoff-checks || status=1; \
 	exit $$status

@@ -601,9 +601,10 @@ core area is the macro area plus the standard-cell area of the final
 database, divided by the 53% utilization. The synthesized cells, with scan
 flops and ties, take about 1.48 mm2. Placement adds port and repair buffers
 (about 10%), and the clock tree, its leaf buffers, hold buffers and spare
-clusters add as much again and more, so the core is sized for 33% growth:
-(2.040 + 1.965) / 0.53 = 7.56 mm2, 4,156.32 um wide. The die adds 10 um on
-each side (4,177 by 1,840 um). The floorplan script derives these figures
+clusters add as much again, so the core is sized for 27% growth. The first
+routed build measured 26%, and the extra point is left for the buffers that
+repair on the global routes adds: (2.040 + 1.876) / 0.53 = 7.39 mm2, 4,064.16 um
+wide. The die adds 10 um on each side (4,085 by 1,840 um). The floorplan script derives these figures
 again from each synthesis. The macro field starts 500 um from the west edge,
 which leaves an east column of about 1,630 um for the lanes' statistic and
 class logic and the inverter.

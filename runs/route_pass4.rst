@@ -18,18 +18,113 @@ before routing, then on the global routes buffers and sizes
 antennas with a 20% margin, each step followed by legalization and an
 incremental global route.
 
-The first attempt held slew to Liberty's 2.5 ns. The inverter's first stage
-still missed setup by 2.2 ns on a fresh global route, through two nets
-across a macro row that stayed inside that limit behind single gates::
+The first global route with this hook (the tree with branch-point buffers,
+Liberty's 2.5 ns slew limit, no hold step) ended with 0 overflow on the
+first full route and a few gcells over after the incremental ones. Its
+repair buffered 129 nets; setup repair then ran three passes. On a fresh
+global route of that database the inverter's first stage still missed setup
+by 2.2 ns, through two nets across a macro row that stayed inside the
+Liberty limit behind single gates::
 
      4    0.279    1.745    1.288    8.592 ^ _206093_/Y (sg13g2_inv_1)
      2    0.243    3.130    2.326   12.551 ^ _207522_/Y (sg13g2_a22oi_1)
                                     -2.233   slack (VIOLATED)
 
 and ``repair_timing`` in its 423rd move made the worst path -5.5 ns through
-a net that the incremental global route laid round the macros. Repair now
-holds every net to 0.75 ns of slew, which buffered 1,266 more nets (1,430
-buffers) in 15 minutes.
+a net that the incremental global route laid round the macros. That database
+was routed as run pass4a (below).
+
+The hook now holds every net to 0.75 ns of slew during repair and mends hold
+before the antenna repair. The run with it (pass4, commit a204467) buffered
+1,266 more nets (1,430 buffers) in 15 minutes, left setup at -2.11 ns on the
+global routes, and spent 49 minutes on hold repair (2,754 endpoints, worst
+-1.99 ns on a scan data input, total from -616 ns to the end). It then
+stopped in its closing report::
+
+    [ERROR EST-0005] Run global_route before estimating parasitics for global routing.
+
+so it wrote no database. The report after the antenna repair is removed, and
+the congested guides that the incremental routes leave are accepted for the
+router (``flow/scripts/guides.tcl``, see the ECO below). The full hook has
+not yet run to its end.
+
+Run pass4a: routed and signed off by groups
+-------------------------------------------
+
+Run pass4a takes pass4's first global route (above) through detailed
+routing, the final views (written with the commands of the flow's final
+stage, without its report), the GDS and the density fill, and then through
+sign-off in groups of checks with their own output folders. The decap step
+placed 5.71% of the standard-cell area (9,073 cells beside clock buffers,
+5,895 in the arithmetic) before the router. Detailed routing took 68 minutes
+at 8 threads, from 49,758 violations after the first iteration to 0.
+
+The fill script's estimate leaves Metal2 at 25.0% in its emptiest window,
+at the rule's minimum with nothing to spare, and every other layer inside its
+window.
+
+Sign-off on pass4a against route_pass3:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - route_pass3
+     - pass4a
+   * - func setup, slow corner
+     - -9.32 ns, 563 endpoints
+     - -6.32 ns, 727 endpoints
+   * - func setup, typical corner
+     - -2.06 ns
+     - -0.01 ns
+   * - func hold, slow corner
+     - -1.24 ns, 666 endpoints
+     - -4.10 ns, 1,650 endpoints
+   * - shift hold, slow corner
+     - -3.68 ns, 832 endpoints
+     - -4.10 ns, 1,796 endpoints
+   * - output hold, slow corner
+     - met
+     - -0.40 ns, 83 of 141 outputs
+   * - slew, slow corner
+     - 1,132 pins over
+     - 598 pins over
+   * - capacitance, slow corner
+     - 404 pins over
+     - 317 pins over
+   * - port skew, func, slow corner
+     - 0.92 ns
+     - 1.43 ns
+   * - port skew, shift, slow corner
+     - 4.14 ns
+     - 5.97 ns
+   * - clock pins over 150 ps at typical
+     - 4
+     - 7
+   * - antenna nets
+     - 76
+     - 63
+
+The worst setup path runs from lane 0's macro read-data register to the
+settings registers' state read-back (``u_fetch.state_rdata[50]`` to
+``u_regs.state_data[50]``), -6.32 ns at the slow corner and -0.01 ns at the
+typical: a long net held only to Liberty's slew limit. The hold misses are
+scan data inputs (``SCD``) between registers on different gated branches:
+lane 0's state-load gate (``u_fetch.u_state_load_gate``) sits 433 um from the
+root buffer of its branch, and the routed net between them carries 597 fF
+behind the gate's own output, so its 128 read-data registers are clocked up
+to 11.4 ns late (the shift port skew of 5.97 ns is that branch). It is the
+only clock gate more than 200 um from its loads in this database. The
+output hold misses are the east-edge output registers, clocked before the
+registers' mean arrival that the output budgets count from.
+
+The APB delay works as intended: the APB to core shift paths no longer
+lead the hold report.
+
+Not yet done: the hook's hold step and 0.75 ns slew bound have not reached a
+routed database (pass4 stopped as above); the clock gate placement relative
+to its branch is not corrected in the flow; and the ECO below has not run on
+pass4a.
 
 ECO on the routed database
 --------------------------
@@ -41,7 +136,8 @@ legalizes only the new and resized cells (every other cell is locked),
 destroys the wires of the nets whose pins changed or moved, routes them
 globally, repairs antennas with diodes on the routed wires, puts the decaps
 and fillers back and routes the changed nets. It was developed on the
-route_pass3 database, where it stopped six times:
+route_pass3 database, where it stopped six times (it changed 3,794 nets and
+kept 117,915 cells in place):
 
 .. list-table::
    :header-rows: 1
@@ -73,8 +169,11 @@ route_pass3 database, where it stopped six times:
    * - ``DRT-1231 Pin ... does not have access point`` on five pins of cells
        the ECO did not touch (for example
        ``g_lane[2].u_lane.g_data[2].oblique[0]/SCD``)
-     - not resolved in this pass
-     - the ECO is kept out of the layout target
+     - not resolved: the script now destroys the wires of the nets of the
+       pins that the router names and routes again, but on route_pass3 the
+       second and third attempts stopped on 7 and 6 other pins, mostly scan
+       data inputs beside moved or new cells
+     - the ECO is kept out of the layout target (``make eco`` runs it)
 
 With placement estimates the ECO reads the routed database of route_pass3 at
 -0.02 ns, the figure after the clock tree, where sign-off reads -9.32 ns:

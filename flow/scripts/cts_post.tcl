@@ -1,6 +1,8 @@
 # Repair after the clock tree
 
-# Split the clock leaves whose sinks lie far apart or far from their buffer, and legalize the new buffers.
+# Move clock gates that lie far from their branch's root to it, split the clock leaves whose sinks lie far
+# apart or far from their buffer, and legalize the moved gates and the new buffers.
+source $::env(DCF_FLOW_DIR)/scripts/clock_gates.tcl
 source $::env(DCF_FLOW_DIR)/scripts/clock_leaves.tcl
 detailed_placement
 

@@ -11,10 +11,10 @@ clock loads thresholds and settings and runs memory BIST over the 15 macros.
 
 ![layout](runs/layout.png)
 
-The routed design of run route_pass3 (commit e58e70c): macros in blue,
-standard cells in grey by density (fillers and decaps left out), three lane
-bands from top to bottom with samples entering on the west. The dots are the
-spare clusters.
+The routed design of run pass4a (flow of commit a37c68d, see below): macros in
+blue, standard cells in grey by density (fillers and decaps left out), three
+lane bands from top to bottom with samples entering on the west. The dots are
+the spare clusters.
 
 The specification is [doc/specification.rst](doc/specification.rst), the
 ports and registers are in [doc/interface.rst](doc/interface.rst), and the
@@ -22,20 +22,24 @@ design review's findings with the tests that cover them are in
 [doc/design_review.rst](doc/design_review.rst). The RTL is frozen: a change
 now needs a reason from a report, a review or a failing test.
 
-The design is not signed off. The first full pass reached a routed, filled
+The design is not signed off. The second full pass reached a routed, filled
 GDS, and the sign-off checks that ran on it are listed below with what they
 found.
 
 ## Targets and results
 
-Bench, coverage and mutant figures come from CI on commit e58e70c from a
-clean checkout. Layout figures come from run route_pass3, whose stages were
-run one after another at commits d9464ad to e58e70c, each restarted from the
-saved database of the stage before (runs/); a rebuild from one commit has
-not been run. The size figure and the sign-off
-figures from `signoff run` on its routed database, run in groups of checks
-with their own output folders (runs/route_first.rst). The complete
-`make signoff` has not been run as one command.
+Bench, coverage and mutant figures come from CI from a clean checkout of
+commit 29ca108. Layout figures come from run pass4a: synthesis of commit
+e58e70c (the RTL is unchanged since), floorplan and placement of commit
+d44627b, clock tree of commit a37c68d, global routing with the repair hook as
+of that commit (Liberty's slew limit, no hold step), then detailed routing,
+the final views, the GDS and the fill of commit 350ccf6, each stage restarted
+from the saved database of the one before (runs/route_pass4.rst). A rebuild
+from one commit has not been run: a clean `make signoff` was started at
+commit a37c68d and stopped at global routing, because the flow changed under
+it. Sign-off figures come from `signoff run` on pass4a in groups of checks
+with their own output folders; the complete `make signoff` has not been run
+as one command. Figures of the earlier pass are in runs/route_first.rst.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -45,25 +49,26 @@ with their own output folders (runs/route_first.rst). The complete
 | Coverage | 90% of lines and branches | 99.2% of lines, 97.3% of branches | `make bench`, CI |
 | Mutants | 26 of 30, and 14 of 20 in control logic | 29 of 30, 20 of 20 | `make bench`, CI |
 | Cells | about 30,500 planned; at most 91,500 logic cells at synthesis | 80,805 logic cells (162,635 with ABC's buffers and ties) | sign-off `size` |
-| Utilization | 53% plus or minus 1 point, final database | 51.7% | own check, route_pass3 |
-| Scan | at least eight balanced chains, shift on the final netlist | 8 chains of 1,464 to 1,465 flops; both patterns shift through every chain | `make scan-sim` |
-| Setup and hold after the clock tree, slow corner | WNS no worse than -0.44 ns | -0.02 ns setup, +0.05 ns hold | runs/placement_split.rst, pass3 |
-| Global and detailed routing | no overflow, no marker | 0 overflow, 0 router markers | route_pass3 |
-| Setup and hold, routed and extracted | not negative in every mode and corner | func setup -9.32 ns, func hold -1.24 ns, shift hold -3.68 ns (slow corner) | sign-off `slack` |
-| Slew, capacitance, fanout | within Liberty and the SDC | 1,132 pins over slew, 404 over capacitance, 18 over fanout | sign-off `electrical` |
-| Antennas | none | 76 nets over the ratio | sign-off `antenna` |
+| Utilization | 53% plus or minus 1 point, final database | 53.34% | own check, pass4a |
+| Scan | at least eight balanced chains, shift on the final netlist | 8 chains of 1,464 to 1,465 flops; both patterns shift through every chain | `scripts/scan_shift_sim.py`, pass4a |
+| Setup and hold after the clock tree, slow corner | WNS no worse than -0.44 ns | +0.008 ns setup, +0.05 ns hold (placement parasitics) | pass4 |
+| Global and detailed routing | no overflow, no marker | 0 overflow on the full global route; 0 router markers | pass4a |
+| Setup and hold, routed and extracted | not negative in every mode and corner | func setup -6.32 ns (slow), -0.01 ns (typical); hold -4.10 ns (slow, func and shift) on scan data inputs; output hold -0.40 ns | sign-off `slack` |
+| Slew, capacitance, fanout | within Liberty and the SDC | 598 pins over slew, 317 over capacitance (slow corner) | sign-off `electrical` |
+| Antennas | none | 63 nets over the ratio | sign-off `antenna` |
 | Equivalence, RTL match, gate simulation | proved, every run passes | pass | sign-off `equiv`, `rtl`, `gatesim` |
-| Crossings, structure, grid, placement, power, constraints | pass | pass; 115.6 mW on the workload | sign-off |
-| Clocks | port registers within 0.5 ns of the mean; clock-pin slew 150 ps | port skew 0.92 ns (func, slow), 4.14 ns (shift, slow); 4 of 12,069 pins over 150 ps | sign-off `clocks` |
-| Clock spread and insertion, core_clk | 0.30 ns, 2.5 ns | 2.80 ns spread, 7.29 ns insertion (slow) | own check |
-| Decap | at least 4% of the cell area, in the channels and at the clock buffers | 5.7% placed for it, plus the row-gap decaps (173% in all); 94% of clock buffers have one within 10 um | own check |
-| Spare cells | every cell within 150 um of a cluster | 149.4 um worst | own check |
-| TopMetal2 wide-line spacing (TM2.bR) | 5 um | 42 um closest | own check |
-| Macro pins fed only by flops without asynchronous reset | required | 597 flops, none with one, on the final netlist | `scripts/check_macro_fanin.py` |
-| Static IR drop | 1.6% per rail at the peak workload | 0.69% (8.3 mV) at 115.6 mW | sign-off `ir` |
-| LVS on the filled GDS | clean | pass, 11 of 11 items | sign-off `lvs` |
-| DRC and density on the filled GDS | clean | not known: the run (main, extra and density rules) had not finished when this pass landed; the fill script's own estimate leaves one Metal5 window at 18% | sign-off `drc` |
-| Routing | no marker, open or short | pass | sign-off `routing` |
+| Size, structure, crossings, placement | pass | pass | sign-off |
+| Constraints | pass | pass (`corners`, `parasitics`, `sdc`, `constrained`, `exceptions`) | sign-off |
+| Clocks | port registers within 0.5 ns of the mean; clock-pin slew 150 ps | port skew 1.43 ns (func, slow), 5.97 ns (shift, slow); 7 of 12,055 pins over 150 ps | sign-off `clocks` |
+| Clock spread and insertion, core_clk | 0.30 ns, 2.5 ns | 7.16 ns spread, 11.43 ns insertion (slow), led by one late branch; apb_clk 0.21 ns spread, 5.04 ns insertion with its scan delay | own check, pass4a |
+| Decap | at least 4% of the cell area, in the channels and at the clock buffers | 5.71% placed for it before routing (9,073 cells at clock buffers, 5,895 in the arithmetic) | decap step, pass4a |
+| Spare cells | every cell within 150 um of a cluster | 151.6 um worst (3 cells beyond, clock buffers added after the spares) | own check, pass4a |
+| TopMetal2 wide-line spacing (TM2.bR) | 5 um | 42 um closest, in the database and the filled GDS | own check, pass4a |
+| Macro pins fed only by flops without asynchronous reset | required | 597 flops, none with one, on the final netlist | `scripts/check_macro_fanin.py`, pass4a |
+| Grid, power, static IR drop | 1.6% per rail at the peak workload | IR | sign-off `grid`, `power`, `ir` |
+| Routing | no marker, open or short | ROUTING | sign-off `routing` |
+| LVS on the filled GDS | clean | LVS | sign-off `lvs` |
+| DRC and density on the filled GDS | clean | DRC | sign-off `drc` |
 
 ## What is closed and what is open
 
@@ -71,26 +76,29 @@ Closed: the specification with its bit-exact arithmetic, the interface, the
 review table, the full-size RTL (frozen), the reference model, the testbench
 with all runs passing, coverage and the mutant bars met in CI, the
 constraints for each mode with their crossings listed, and a flow that runs
-from synthesis through scan, clock tree, routing, decap and spare cells to a
-filled GDS. The project's own checks (scan shift, four-state reset
-simulation, layout targets, macro-pin resets) run and fail on their bad
-inputs. The placed design with its clock tree meets the -0.44 ns target.
+from synthesis through scan, clock tree, repair on the global routes,
+routing, decap and spare cells to a filled GDS. The project's own checks
+(scan shift, four-state reset simulation, layout targets, macro-pin resets)
+run and fail on their bad inputs. The placed design with its clock tree
+meets the -0.44 ns target. The APB clock is delayed to the core tree's
+arrival, so scan test clocks both domains together. Logic equivalence, the
+RTL match and gate-level simulation pass on the routed netlist.
 
-Open, each listed in signoff/pending with its figure (runs/route_first.rst):
+Open, each listed in signoff/pending with its figure (runs/route_pass4.rst):
 
-- Routed timing and electrical limits. Repair at global route is skipped
-  (it stopped the router, GRT-0183), so long routed nets are unbuffered;
-  the next step is an ECO on the routed database.
-- Hold into the macros (their clock is about 1 ns late) and between the
-  clocks in the shift mode (the core tree is about 4 ns longer).
-- The clock tree misses its spread and insertion targets, and sign-off's port
+- Routed timing. Hold misses on scan data inputs between gated branches,
+  led by one clock gate placed 433 um from its branch, whose 128 read-data
+  registers are clocked up to 11.4 ns late; setup on a read-back path that
+  is only held to Liberty's slew limit; output hold at the east edge. The
+  flow now holds repair to 0.75 ns of slew and mends hold on the global
+  routes, but that hook has not yet run to a routed database.
+- Slew and capacitance on long routed nets; the same repair addresses them.
+- The clock tree misses its spread and insertion targets and sign-off's port
   skew and clock-pin slew.
-- 76 antenna nets: no free site for diodes after the row gaps were filled.
-- Utilization is 51.7%, 0.3 points under its window; the core sizing takes
-  1.33 where the measured growth is 1.26.
-- Metal5 fill leaves one window of the macro field at about 18% in the fill
-  script's own estimate. Sign-off's DRC on the filled GDS had not finished
-  when this pass landed, so DRC and density are unknown.
+- 63 antenna nets: diodes after detailed routing find no free site, and the
+  repair at global route with a 20% margin did not cover them.
+- The ECO on the routed database (`make eco`) stops in its router on pins
+  without access points (DRT-1231), so it is not part of the layout target.
 - The cell count is 2.6 times the plan's estimate (runs/first_synthesis.rst).
 - The Metal5 straps run over the macros only, not over the whole core.
 
@@ -123,8 +131,9 @@ check on the synthesized netlist. It takes about 20 minutes at 8 threads.
 | `make flow-ci` | the flow through placement and its checks (`flow/ci.sh`) |
 | `make place` | synthesis, floorplan and placement into build/flow |
 | `make layout` | the whole flow to the final database and GDS |
+| `make eco` | the flow to the routed database, the ECO on it and the final stage (stops on DRT-1231, see runs/route_pass4.rst) |
 | `make fill` | the density fill, into `6_final_fill.gds` |
-| `make signoff` | `make fill`, the complete `signoff run`, and the project's own checks: scan shift through every chain of the final netlist, the four-state reset simulation, the layout targets that sign-off does not measure and the macro-pin reset check, each first shown to fail on a bad input |
+| `make signoff` | `make layout`, the density fill, the complete `signoff run`, and the project's own checks: scan shift through every chain of the final netlist, the four-state reset simulation, the layout targets that sign-off does not measure and the macro-pin reset check, each first shown to fail on a bad input |
 | `make count-cells` | cells per unit |
 | `openroad -python scripts/layout_picture.py ODB PNG` | the layout picture |
 
