@@ -67,7 +67,7 @@ as one command. Figures of the earlier pass are in runs/route_first.rst.
 | Macro pins fed only by flops without asynchronous reset | required | 597 flops, none with one, on the final netlist | `scripts/check_macro_fanin.py`, pass4a |
 | Grid, power, static IR drop | 1.6% per rail at the peak workload | IR | sign-off `grid`, `power`, `ir` |
 | Routing | no marker, open or short | ROUTING | sign-off `routing` |
-| LVS on the filled GDS | clean | LVS | sign-off `lvs` |
+| LVS on the filled GDS | clean | 10 of 11 items; one short between two of lane 0's read-data nets (`u_fetch.odd_hi_q[3]` and `[4]`) near (1,836, 1,465) um, not yet traced | sign-off `lvs` |
 | DRC and density on the filled GDS | clean | DRC | sign-off `drc` |
 
 ## What is closed and what is open
@@ -97,6 +97,8 @@ Open, each listed in signoff/pending with its figure (runs/route_pass4.rst):
   skew and clock-pin slew.
 - 63 antenna nets: diodes after detailed routing find no free site, and the
   repair at global route with a 20% margin did not cover them.
+- LVS finds one short between two read-data nets of lane 0 in the filled
+  GDS of pass4a; route_pass3 was clean. Its cause is not yet traced.
 - The ECO on the routed database (`make eco`) stops in its router on pins
   without access points (DRT-1231), so it is not part of the layout target.
 - The cell count is 2.6 times the plan's estimate (runs/first_synthesis.rst).
