@@ -141,14 +141,22 @@ otherwise.
      - 0 (incremental routes a few gcells over)
      - not run
      - 
-   * - pass4a (pass4's first global route with branch-point buffers, routed)
-     - detailed route
-     - see route_pass4.rst
+   * - pass5 (commit 6193ea8, clock gate moved to its branch, pass4's placement)
+     - clock tree
+     - +0.008
+     - 0
+     - +0.05
+     - not run
+     - not run
      - 
-     - 
-     - 
-     - 
-     - 
+   * - pass4a (pass4's first global route with branch-point buffers, routed; sign-off parasitics)
+     - detailed route, GDS, fill, sign-off by groups
+     - -6.32
+     - -585.6
+     - -4.10 func and shift (slow corner)
+     - 0 on the full route
+     - 0 router markers; 63 antenna nets; LVS one short
+     - utilization 53.34%
 
 The records:
 
@@ -171,8 +179,8 @@ The records:
 - ``route_pass4.rst``: the second full pass, repair on the global routes and
   the ECO stage.
 
-The route_pass3 run, the latest, has a core of 4,156.32 by 1,818.18 um (die
-4,177 by 1,840 um) with 210 um channels, 51.7% utilization without fillers
+The pass4a run, the latest, has a core of 4,064.16 by 1,818.18 um (die
+4,085 by 1,840 um) with 210 um channels, 53.34% utilization without fillers
 and decaps, eight scan chains of 1,464 to 1,465 flops (11,715 flops), and
-176 spare clusters. Its final netlist shifts both patterns through every
+171 spare clusters. Its final netlist shifts both patterns through every
 chain in the project's scan simulation.

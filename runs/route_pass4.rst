@@ -121,6 +121,23 @@ registers' mean arrival that the output budgets count from.
 The APB delay works as intended: the APB to core shift paths no longer
 lead the hold report.
 
+Also on pass4a: utilization 53.34% (target 52 to 54%), decaps at 90.8% of
+the clock buffers within 10 um, spare clusters within 151.6 um of every cell
+(three clock buffers beyond 150 um), TopMetal2 lines 42 um apart, the scan
+shift through all eight chains of the final netlist, and the macro pins fed
+by 597 flops without asynchronous reset. Sign-off passes size, structure,
+equivalence, the RTL match, crossings, gate simulation, placement, grid,
+corners, parasitics, constraints, sdc and exceptions. LVS finds one short
+between two of lane 0's read-data nets, ``u_fetch.odd_hi_q[3]`` and
+``odd_hi_q[4]`` (pins at (1,832.64, 1,464.75) and (1,839.36, 1,464.75) um),
+which route_pass3 did not have; its cause is not yet traced.
+
+The clock-gate move (``flow/scripts/clock_gates.tcl``) was tried on pass4's
+clock tree and then built into the flow's tree step. In the tree step of run
+pass5 (pass4's placement, commit 6193ea8) it moved exactly that gate, by 431
+um; the step ended with setup at +0.008 ns and hold at +0.05 ns on placement
+parasitics, as pass4's did. No routed database has it yet.
+
 Not yet done: the hook's hold step and 0.75 ns slew bound have not reached a
 routed database (pass4 stopped as above); the clock gate placement relative
 to its branch is not corrected in the flow; and the ECO below has not run on

@@ -29,7 +29,7 @@ found.
 ## Targets and results
 
 Bench, coverage and mutant figures come from CI from a clean checkout of
-commit 29ca108. Layout figures come from run pass4a: synthesis of commit
+commit 14af76b. Layout figures come from run pass4a: synthesis of commit
 e58e70c (the RTL is unchanged since), floorplan and placement of commit
 d44627b, clock tree of commit a37c68d, global routing with the repair hook as
 of that commit (Liberty's slew limit, no hold step), then detailed routing,
@@ -66,7 +66,7 @@ as one command. Figures of the earlier pass are in runs/route_first.rst.
 | TopMetal2 wide-line spacing (TM2.bR) | 5 um | 42 um closest, in the database and the filled GDS | own check, pass4a |
 | Macro pins fed only by flops without asynchronous reset | required | 597 flops, none with one, on the final netlist | `scripts/check_macro_fanin.py`, pass4a |
 | Grid, power, static IR drop | 1.6% per rail at the peak workload | IR | sign-off `grid`, `power`, `ir` |
-| Routing | no marker, open or short | ROUTING | sign-off `routing` |
+| Routing and macros | no marker, open or short; macros in the die, on the grid, views agreeing | pass (the LVS short below is not in the database) | sign-off `routing`, `macros` |
 | LVS on the filled GDS | clean | 10 of 11 items; one short between two of lane 0's read-data nets (`u_fetch.odd_hi_q[3]` and `[4]`) near (1,836, 1,465) um, not yet traced | sign-off `lvs` |
 | DRC and density on the filled GDS | clean | DRC | sign-off `drc` |
 
