@@ -65,10 +65,10 @@ as one command. Figures of the earlier pass are in runs/route_first.rst.
 | Spare cells | every cell within 150 um of a cluster | 151.6 um worst (3 cells beyond, clock buffers added after the spares) | own check, pass4a |
 | TopMetal2 wide-line spacing (TM2.bR) | 5 um | 42 um closest, in the database and the filled GDS | own check, pass4a |
 | Macro pins fed only by flops without asynchronous reset | required | 597 flops, none with one, on the final netlist | `scripts/check_macro_fanin.py`, pass4a |
-| Grid, power, static IR drop | 1.6% per rail at the peak workload | IR | sign-off `grid`, `power`, `ir` |
+| Grid, power, static IR drop | 1.6% per rail at the peak workload | pass; 122.1 mW on the workload; 0.93% (11.2 mV) on VDD, 0.71% on VSS | sign-off `grid`, `power`, `ir` |
 | Routing and macros | no marker, open or short; macros in the die, on the grid, views agreeing | pass (the LVS short below is not in the database) | sign-off `routing`, `macros` |
 | LVS on the filled GDS | clean | 10 of 11 items; one short between two of lane 0's read-data nets (`u_fetch.odd_hi_q[3]` and `[4]`) near (1,836, 1,465) um, not yet traced | sign-off `lvs` |
-| DRC and density on the filled GDS | clean | DRC | sign-off `drc` |
+| DRC and density on the filled GDS | clean | not complete at landing: the density deck and two of the seven maximal-rule parts had finished with no marker; the main decks were still running. On route_pass3's GDS the main decks were clean, and its 60 markers (Metal5 density, fill spacing) led to the fill fixes | sign-off `drc` |
 
 ## What is closed and what is open
 
@@ -97,6 +97,7 @@ Open, each listed in signoff/pending with its figure (runs/route_pass4.rst):
   skew and clock-pin slew.
 - 63 antenna nets: diodes after detailed routing find no free site, and the
   repair at global route with a 20% margin did not cover them.
+- DRC of pass4a's filled GDS had not finished when this pass landed.
 - LVS finds one short between two read-data nets of lane 0 in the filled
   GDS of pass4a; route_pass3 was clean. Its cause is not yet traced.
 - The ECO on the routed database (`make eco`) stops in its router on pins
