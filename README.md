@@ -29,8 +29,9 @@ found.
 ## Targets and results
 
 Bench, coverage and mutant figures come from CI from a clean checkout of
-commit 14af76b. Layout figures come from run pass4a: synthesis of commit
-e58e70c (the RTL is unchanged since), floorplan and placement of commit
+commit 14af76b. Layout figures come from run pass4a: the synthesized netlist
+of route_pass3's build (commit d9464ad; RTL and constraints unchanged since
+commit 6221d10), floorplan and placement of commit
 d44627b, clock tree of commit a37c68d, global routing with the repair hook as
 of that commit (Liberty's slew limit, no hold step), then detailed routing,
 the final views, the GDS and the fill of commit 350ccf6, each stage restarted
