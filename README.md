@@ -99,6 +99,9 @@ Open, each listed in signoff/pending with its figure (runs/route_pass4.rst):
 - 63 antenna nets: diodes after detailed routing find no free site, and the
   repair at global route with a 20% margin did not cover them.
 - DRC of pass4a's filled GDS had not finished when this pass landed.
+- The metal fill is added to the GDS by `flow/scripts/fill.py`, not to the
+  database, so the extracted timing and IR drop do not include its
+  capacitance.
 - LVS finds one short between two read-data nets of lane 0 in the filled
   GDS of pass4a; route_pass3 was clean. Its cause is not yet traced.
 - The ECO on the routed database (`make eco`) stops in its router on pins
