@@ -69,7 +69,7 @@ as one command. Figures of the earlier pass are in runs/route_first.rst.
 | Grid, power, static IR drop | 1.6% per rail at the peak workload | pass; 122.1 mW on the workload; 0.93% (11.2 mV) on VDD, 0.71% on VSS | sign-off `grid`, `power`, `ir` |
 | Routing and macros | no marker, open or short; macros in the die, on the grid, views agreeing | pass (the LVS short below is not in the database) | sign-off `routing`, `macros` |
 | LVS on the filled GDS | clean | 10 of 11 items; one short between two of lane 0's read-data nets (`u_fetch.odd_hi_q[3]` and `[4]`) near (1,836, 1,465) um, not yet traced | sign-off `lvs` |
-| DRC and density on the filled GDS | clean | not complete at landing: 8 of the run's 10 deck parts (density, front end, wells, the fill rules and four other maximal-rule parts) had finished with no marker; the back-end metal deck and one maximal-rule part were still running. On route_pass3's GDS the run finished: main decks clean, 60 fill markers (Metal5 density, fill spacing), since fixed in the fill script | sign-off `drc` |
+| DRC and density on the filled GDS | clean | not complete at landing: 9 of the run's 10 deck parts (density, front end, wells, the fill rules and the five other maximal-rule parts) had finished with no marker; the back-end metal deck was still running. On route_pass3's GDS the run finished: main decks clean, 60 fill markers (Metal5 density, fill spacing), since fixed in the fill script | sign-off `drc` |
 
 ## What is closed and what is open
 
