@@ -56,6 +56,7 @@ eco:
 	flow/run.sh route
 	flow/run.sh run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
 	@test $(RESULTS)/6_1_fill.odb -nt $(RESULTS)/5_route.odb || { echo "FAIL the ECO wrote no database"; exit 1; }
+	rm -f build/flow/stamps/base/finish.key
 	flow/run.sh finish
 
 fill: layout
@@ -115,7 +116,7 @@ signoff: layout
 	$(PYTHON_EXE) flow/scripts/fill.py $(FINAL).gds $(FINAL)_fill.gds --boxes $(FINAL)_fill_boxes.txt || status=1; \
 	test -s $(FINAL)_fill.gds || exit 1; \
 	flow/run.sh run RUN_SCRIPT=$(CURDIR)/flow/scripts/fill_odb.tcl RUN_LOG_NAME_STEM=6_fill_odb || status=1; \
-	signoff run $(SIGNOFF) -j $(NUM_CORES) || status=1; \
+	signoff run $(SIGNOFF) -j $(NUM_CORES) --record || status=1; \
 	$(MAKE) --no-print-directory signoff-checks || status=1; \
 	exit $$status
 

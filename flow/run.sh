@@ -17,5 +17,30 @@ work_home=${WORK_HOME:-$project_dir/build/flow}
 mkdir -p "$work_home"
 cd "$work_home"
 echo "flow: $stage in $work_home"
-exec make --no-print-directory -f "$FLOW_HOME/Makefile" DESIGN_CONFIG="$flow_dir/config.mk" \
-  WORK_HOME="$work_home" NUM_CORES="${NUM_CORES:-8}" "$stage" "$@"
+
+# A stage target keeps the stages of an earlier run in this build folder whose inputs have the same
+# content (flow/stamps.py), so that a fresh checkout does not build them again.
+variant=${FLOW_VARIANT:-base}
+key_args=()
+for arg in "$@"; do
+  case $arg in
+    FLOW_VARIANT=*) variant=${arg#FLOW_VARIANT=} ;;
+    *) key_args+=("$arg") ;;
+  esac
+done
+stamps=(python3 "$flow_dir/stamps.py")
+case $stage in
+  synth|floorplan|place|cts|grt|route|finish) use_stamps=1 ;;
+  *) use_stamps=0 ;;
+esac
+export NUM_CORES=${NUM_CORES:-8}
+if [ $use_stamps = 1 ]; then
+  "${stamps[@]}" restore "$work_home" "$variant" "${key_args[@]}"
+fi
+status=0
+make --no-print-directory -f "$FLOW_HOME/Makefile" DESIGN_CONFIG="$flow_dir/config.mk" \
+  WORK_HOME="$work_home" NUM_CORES="$NUM_CORES" "$stage" "$@" || status=$?
+if [ $use_stamps = 1 ]; then
+  "${stamps[@]}" record "$work_home" "$variant" "${key_args[@]}" || status=1
+fi
+exit $status
