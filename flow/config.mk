@@ -103,8 +103,16 @@ export DCF_SCAN_TIE = sg13g2_tiehi L_HI
 export DCF_UNCLOCKED_INPUTS = core_rst_n apb_rst_n test_mode
 
 # placement
+# The inverter's request registers are held east of the macro field at the middle band during global
+# placement (run r3 placed lane 0's 1.4 mm west of the inverter's first stage).
+export PRE_GLOBAL_PLACE_TCL = $(DCF_FLOW_DIR)/scripts/place_pre.tcl
+export DCF_INVERTER_ENTRY = u_inverter.g_pending*
+export DCF_INVERTER_ENTRY_OFFSET_UM = 40
+export DCF_INVERTER_ENTRY_PITCH_UM = 24
+export DCF_INVERTER_ENTRY_ROWS = 32
+
 # Chains are stitched on the global placement, so that their ends lie where the cells end up.
-export POST_GLOBAL_PLACE_TCL = $(DCF_FLOW_DIR)/scripts/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(DCF_FLOW_DIR)/scripts/place_global_post.tcl
 export POST_DETAIL_PLACE_TCL = $(DCF_FLOW_DIR)/scripts/place_post.tcl
 
 # One tie cell serves up to eight tied pins within 40 um of each other. On pass5's placement this took
