@@ -221,6 +221,7 @@ export DCF_ANTENNA_ROUNDS = 2
 
 # ECO on the routed database
 # Repair against the extracted wires, legalize only new and resized cells, and route the nets they touch.
+export DCF_ECO_PARASITICS ?= extracted
 export DCF_ECO_SETUP_PASSES = 10
 export DCF_ECO_HOLD_MARGIN_NS = 0.05
 

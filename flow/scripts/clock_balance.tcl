@@ -3,9 +3,12 @@
 # Registers without a clock gate sit two to four buffer levels above the gated ones, so they are clocked
 # early (pass5's placement with the trunk: 928 of 11,963 core registers from 2.5 ns, the median at 3.28 ns,
 # the latest at 3.55 ns). Delay the leaf nets whose registers' mean arrival lies more than the tolerance
-# under the median with a chain of buffers between the leaf driver and its sinks.
+# under the median with a chain of buffers between the leaf driver and its sinks. The last buffer of a
+# chain drives up to eight registers, which a 1x buffer clocked at 173 ps of slew at the typical corner
+# (49 pins over 150 ps on run r3's tree), so it is a larger one.
 set block [ord::get_db_block]
 set delay_master [[ord::get_db] findMaster $::env(DCF_CLOCK_BALANCE_CELL)]
+set last_master [[ord::get_db] findMaster $::env(DCF_CLOCK_BALANCE_LAST_CELL)]
 set tolerance $::env(DCF_CLOCK_BALANCE_TOLERANCE_NS)
 
 proc ::balance_arrivals {clock} {
@@ -58,7 +61,8 @@ dict for {name values} $arrivals {
   set input_net $net
   set chain_net ""
   for {set stage 0} {$stage < $stages} {incr stage} {
-    set cell [odb::dbInst_create $block $delay_master "clock_balance_${added}"]
+    set master [expr {$stage == $stages - 1 ? $last_master : $delay_master}]
+    set cell [odb::dbInst_create $block $master "clock_balance_${added}"]
     $cell setLocation $x $y
     $cell setPlacementStatus PLACED
     set output_net [odb::dbNet_create $block "clock_balance_net_${added}"]
@@ -79,7 +83,7 @@ dict for {name values} $arrivals {
   }
   incr delayed
 }
-puts "clock_balance: $delayed leaf nets delayed with $added cells ($::env(DCF_CLOCK_BALANCE_CELL))"
+puts "clock_balance: $delayed leaf nets delayed with $added cells ($::env(DCF_CLOCK_BALANCE_CELL), the last $::env(DCF_CLOCK_BALANCE_LAST_CELL))"
 
 detailed_placement
 estimate_parasitics -placement
