@@ -9,3 +9,8 @@ unset_case_analysis [get_ports test_scan_en]
 # rather than one. The bound also replaces the one-period crossing bound on its paths into the APB flops,
 # which the clock-to-clock constraint would otherwise give them. Hold is checked as usual.
 set_max_delay 34.80 -from [get_ports test_scan_en]
+
+# Repair holds every net to 0.75 ns of slew from placement on, well inside Liberty's 2.5 ns. Nets across a
+# macro row stayed under the Liberty limit behind single gates and cost the inverter's first stage 2.2 ns
+# (run r3), and buffering them only on the global routes took the repair there an hour.
+set_max_transition 0.75 [current_design]
