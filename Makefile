@@ -47,17 +47,12 @@ count-cells:
 OPENROAD_PYTHON := openroad -python -no_splash
 FINAL := $(RESULTS)/6_final
 
-layout:
+layout: eco
 	flow/run.sh finish
 
-# Timing ECO on the routed database, handed to the final stage as 6_1_fill.odb. It is not yet part of
-# the layout target: its detailed route stops on pins left without access points (DRT-1231).
+# Timing ECO on the routed database, handed to the final stage as 6_1_fill.odb
 eco:
-	flow/run.sh route
-	flow/run.sh run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
-	@test $(RESULTS)/6_1_fill.odb -nt $(RESULTS)/5_route.odb || { echo "FAIL the ECO wrote no database"; exit 1; }
-	rm -f build/flow/stamps/base/finish.key
-	flow/run.sh finish
+	flow/run.sh eco
 
 fill: layout
 	$(PYTHON_EXE) flow/scripts/fill.py $(FINAL).gds $(FINAL)_fill.gds --boxes $(FINAL)_fill_boxes.txt

@@ -168,6 +168,7 @@ export DCF_CLOCK_TRUNK_REPEAT_UM = 800
 # Leaves whose registers arrive more than the tolerance before the median get a chain of 1x buffers.
 export DCF_CLOCK_BALANCE ?= 1
 export DCF_CLOCK_BALANCE_CELL = sg13g2_buf_1
+export DCF_CLOCK_BALANCE_LAST_CELL = sg13g2_buf_2
 export DCF_CLOCK_BALANCE_TOLERANCE_NS = 0.1
 export DCF_CLOCK_BALANCE_STAGE_NS = 0.12
 export SKIP_CTS_REPAIR_TIMING = 1

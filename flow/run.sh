@@ -19,7 +19,8 @@ cd "$work_home"
 echo "flow: $stage in $work_home"
 
 # A stage target keeps the stages of an earlier run in this build folder whose inputs have the same
-# content (flow/stamps.py), so that a fresh checkout does not build them again.
+# content (flow/stamps.py), so that a fresh checkout does not build them again. FLOW_STAMPS=0 leaves
+# the folder to make alone.
 variant=${FLOW_VARIANT:-base}
 key_args=()
 for arg in "$@"; do
@@ -30,16 +31,35 @@ for arg in "$@"; do
 done
 stamps=(python3 "$flow_dir/stamps.py")
 case $stage in
-  synth|floorplan|place|cts|grt|route|finish) use_stamps=1 ;;
+  synth|floorplan|place|cts|grt|route|eco|finish) use_stamps=${FLOW_STAMPS:-1} ;;
   *) use_stamps=0 ;;
 esac
 export NUM_CORES=${NUM_CORES:-8}
+orfs=(make --no-print-directory -f "$FLOW_HOME/Makefile" DESIGN_CONFIG="$flow_dir/config.mk"
+      WORK_HOME="$work_home" NUM_CORES="$NUM_CORES")
+
+# The ECO on the routed database is a stage of its own between routing and the final stage. It writes
+# the final stage's input, 6_1_fill.odb.
+if [ "$stage" = eco ]; then
+  "$flow_dir/run.sh" route "$@"
+fi
 if [ $use_stamps = 1 ]; then
   "${stamps[@]}" restore "$work_home" "$variant" "${key_args[@]}"
 fi
 status=0
-make --no-print-directory -f "$FLOW_HOME/Makefile" DESIGN_CONFIG="$flow_dir/config.mk" \
-  WORK_HOME="$work_home" NUM_CORES="$NUM_CORES" "$stage" "$@" || status=$?
+if [ "$stage" = eco ]; then
+  eco_odb="$work_home/results/ihp-sg13g2/dace_dcf/$variant/6_1_fill.odb"
+  if [ $use_stamps = 1 ] && [ -f "$eco_odb" ]; then
+    echo "flow: eco kept"
+  else
+    rm -f "$eco_odb"
+    "${orfs[@]}" run RUN_SCRIPT="$flow_dir/scripts/eco.tcl" RUN_LOG_NAME_STEM=5_4_eco "$@" || status=$?
+    [ -f "$eco_odb" ] || status=1
+    [ $status = 0 ] || rm -f "$eco_odb"
+  fi
+else
+  "${orfs[@]}" "$stage" "$@" || status=$?
+fi
 if [ $use_stamps = 1 ]; then
   "${stamps[@]}" record "$work_home" "$variant" "${key_args[@]}" || status=1
 fi

@@ -36,7 +36,8 @@ STAGES = [
       "flow/scripts/scan_replace.tcl", "flow/scripts/rows.tcl", "flow/scripts/tracks.tcl",
       "flow/scripts/pdn.tcl", "flow/scripts/pdn_taps.tcl", "flow/scripts/fastroute.tcl"]),
     ("place", ("3_",), "3_place.odb",
-     ["flow/scan_chains.py", "flow/scripts/scan_stitch.tcl", "flow/scripts/place_post.tcl",
+     ["flow/scan_chains.py", "flow/scripts/place_pre.tcl", "flow/scripts/place_global_post.tcl",
+      "flow/scripts/scan_stitch.tcl", "flow/scripts/place_post.tcl",
       "flow/scripts/tie_share.tcl", "flow/scripts/spares.tcl", "flow/scripts/scan_out_buffers.tcl"]),
     ("cts", ("4_",), "4_cts.odb",
      ["flow/scripts/cts_pre.tcl", "flow/scripts/clock_trunk.tcl", "flow/scripts/cts_post.tcl",
@@ -46,7 +47,9 @@ STAGES = [
      ["flow/scripts/grt_layers.tcl", "flow/scripts/grt_repair.tcl", "flow/scripts/guides.tcl"]),
     ("route", ("5_2_", "5_3_", "5_route"), "5_route.odb",
      ["flow/scripts/route_pre.tcl", "flow/scripts/decap.tcl", "flow/scripts/cut_spacing.tcl",
-      "flow/scripts/route_post.tcl"]),
+      "flow/scripts/route_post.tcl", "flow/scripts/reroute.tcl"]),
+    ("eco", ("5_4_", "6_1_fill", "eco_"), "6_1_fill.odb",
+     ["flow/scripts/eco.tcl", "flow/scripts/reroute.tcl", "flow/scripts/guides.tcl"]),
     ("finish", ("6_",), "6_final.gds", []),
 ]
 # Results without a stage prefix
@@ -165,7 +168,8 @@ def restore(work_home, variant, args):
                 else:
                     os.remove(path)
             else:
-                t = now - step * (len(order) - order.index(stage))
+                # Results without a prefix (the clock period) come first within their stage.
+                t = now - step * (len(order) - order.index(stage)) - (step // 2 if entry in UNPREFIXED else 0)
                 os.utime(path, ns=(t, t))
     if not kept:
         if os.path.isdir(dirs["objects"]):

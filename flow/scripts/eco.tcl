@@ -11,12 +11,14 @@ read_sdc $::env(DCF_SDC_DIR)/dace_dcf_flow.sdc
 set_propagated_clock [all_clocks]
 source $::env(PLATFORM_DIR)/setRC.tcl
 
-# Extract the routed wires for the report at the end.
+# Extract the routed wires, for repair and for the report at the end.
+define_process_corner -ext_model_index 0 X
 proc ::eco_extract {name} {
-  define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $::env(RCX_RULES)
   write_spef $::env(RESULTS_DIR)/$name.spef
-  read_spef $::env(RESULTS_DIR)/$name.spef
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $::env(RESULTS_DIR)/$name.spef
+  }
 }
 
 proc ::eco_report {label} {
@@ -35,7 +37,7 @@ proc ::eco_net_shapes {block} {
     set pins {}
     foreach iterm [$net getITerms] {
       set inst [$iterm getInst]
-      lappend pins "[$inst getName]/[[$iterm getMTerm] getName]@[join [$inst getLocation] ,]/[$inst getOrient]"
+      lappend pins "[$inst getName]/[[$iterm getMTerm] getName]@[join [$inst getLocation] ,]/[$inst getOrient]/[[$inst getMaster] getName]"
     }
     foreach bterm [$net getBTerms] {
       lappend pins [$bterm getName]
@@ -50,11 +52,14 @@ foreach inst [$block getInsts] {
   dict set cells_before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
 
-# Take out the fillers and decap cells, so that new and resized cells find room, and estimate the wires
-# from the placement. The routed wires stay as they are, and the global router, which counts them as
-# used, only routes the nets that change. Extracted parasitics left the resizer on wire-load models,
-# unable to buffer long nets (RSZ-0075). A fresh global route in this session saw every routed net as
-# done and estimated nothing, and the fillers removed after an estimate stopped the resizer (EST-0104).
+# Take out the fillers and decap cells, so that new and resized cells find room. The routed wires stay
+# as they are, and the global router, which counts them as used, only routes the nets that change. A fresh
+# global route in this session saw every routed net as done and estimated nothing, and the fillers
+# removed after an estimate stopped the resizer (EST-0104).
+#
+# Repair reads the extracted wires. The placement estimate saw -0.16 ns of setup on run r3's routed
+# database, where the extracted wires gave -2.28 ns, so it left the real misses alone. Nets that the repair
+# changes lose their extracted values and are timed without wire (RSZ-0075 on long ones).
 set spacers {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
@@ -63,8 +68,13 @@ foreach inst [$block getInsts] {
   }
 }
 remove_fillers
-estimate_parasitics -placement
-::eco_report "placement estimate of the routed database"
+if {$::env(DCF_ECO_PARASITICS) eq "extracted"} {
+  ::eco_extract eco_before
+  ::eco_report "extracted wires of the routed database"
+} else {
+  estimate_parasitics -placement
+  ::eco_report "placement estimate of the routed database"
+}
 global_route -start_incremental -allow_congestion
 
 # Buffer and size, then repair setup and hold. Liberty's fanout limit of 8 binds the scan enable's
@@ -127,6 +137,55 @@ dict for {name pins} $nets_after {
   incr changed
 }
 puts "eco: $changed nets changed, [llength $locked] cells kept in place"
+
+# Route again the nets on pins within 2 um of a new, moved or resized cell.
+source $::env(DCF_FLOW_DIR)/scripts/reroute.tcl
+set new_boxes {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [$master getType] eq "CORE_SPACER"} continue
+  set name [$inst getName]
+  if {![dict exists $cells_before $name] ||
+      [dict get $cells_before $name] ne [list [$master getName] [$inst getLocation]]} {
+    set box [$inst getBBox]
+    lappend new_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
+set neighbour_nets [::reroute_beside $block $new_boxes [expr {2 * [[ord::get_db_tech] getDbUnitsPerMicron]}]]
+puts "eco: [llength $new_boxes] new, moved or resized cells; $neighbour_nets nets on pins beside them to route again"
+
+# Route again any net whose wire the repair left with a non-orthogonal segment (DRT-1010).
+proc ::eco_diagonal {net} {
+  set decoder [odb::dbWireDecoder]
+  $decoder begin [$net getWire]
+  set previous ""
+  while {1} {
+    set opcode [$decoder next]
+    if {$opcode == $odb::dbWireDecoder_END_DECODE} {
+      return 0
+    }
+    if {$opcode == $odb::dbWireDecoder_POINT || $opcode == $odb::dbWireDecoder_POINT_EXT} {
+      set point [$decoder getPoint]
+      if {$previous ne "" && [lindex $point 0] != [lindex $previous 0] && [lindex $point 1] != [lindex $previous 1]} {
+        return 1
+      }
+      set previous $point
+    } elseif {$opcode != $odb::dbWireDecoder_VIA && $opcode != $odb::dbWireDecoder_TECH_VIA &&
+              $opcode != $odb::dbWireDecoder_RECT && $opcode != $odb::dbWireDecoder_ITERM &&
+              $opcode != $odb::dbWireDecoder_BTERM && $opcode != $odb::dbWireDecoder_RULE} {
+      set previous ""
+    }
+  }
+}
+set diagonal 0
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
+  if {[::eco_diagonal $net]} {
+    ::reroute_net $net
+    incr diagonal
+  }
+}
+puts "eco: $diagonal nets with non-orthogonal wires to route again"
 global_route -end_incremental -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
 
 # Repair antennas with a margin, as at global routing. The repair reads the routed wires where they
@@ -192,30 +251,8 @@ if {[env_var_exists_and_non_empty VIA_IN_PIN_MAX_LAYER]} {
   lappend route_args -via_in_pin_top_layer $::env(VIA_IN_PIN_MAX_LAYER)
 }
 
-# A pin of an untouched cell beside a change can lose its access points, and the router then stops on it
-# (DRT-1231). Destroy the wires of those pins' nets, read from this run's log, and route again.
-set route_log [file join $::env(LOG_DIR) $::env(RUN_LOG_NAME_STEM).log]
-for {set attempt 1} {1} {incr attempt} {
-  if {![catch {detailed_route {*}$route_args} message]} break
-  set stream [open $route_log]
-  set text [read $stream]
-  close $stream
-  set pins {}
-  foreach {match pin} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $text] {
-    lappend pins $pin
-  }
-  set nets {}
-  foreach pin [lsort -unique $pins] {
-    set iterm [$block findITerm $pin]
-    if {$iterm ne "NULL" && [$iterm getNet] ne "NULL" && [[$iterm getNet] getWire] ne "NULL"} {
-      odb::dbWire_destroy [[$iterm getNet] getWire]
-      lappend nets [[$iterm getNet] getName]
-    }
-  }
-  if {$attempt >= 3 || ![llength $nets]} {
-    utl::error FLW 951 "eco: detailed routing stopped: $message"
-  }
-  puts "eco: route attempt $attempt stopped on pins without access; wires of [llength $nets] nets destroyed"
+if {[catch {detailed_route {*}$route_args} message]} {
+  utl::error FLW 951 "eco: detailed routing stopped: $message"
 }
 check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
 if {![design_is_routed]} {

@@ -250,6 +250,7 @@ set diodes_per_pin 3
 set reach [expr {10 * $dbu}]
 
 source $::env(DCF_FLOW_DIR)/scripts/guides.tcl
+source $::env(DCF_FLOW_DIR)/scripts/reroute.tcl
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 
 set violations [check_antennas -report_file $reports/drt_antennas_0.log]
@@ -338,6 +339,14 @@ for {set round 1} {$violations > 0 && $round <= $::env(DCF_ANTENNA_ROUNDS)} {inc
     $inst setPlacementStatus $status
   }
   check_placement -verbose
+
+  # Route again the nets on pins within 2 um of a diode
+  set boxes {}
+  foreach inst $added {
+    set box [$inst getBBox]
+    lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+  puts "antenna: [::reroute_beside $block $boxes [expr {2 * $dbu}]] nets on pins beside the diodes to route again"
   global_connect
 
   # Route the diodes' nets globally
@@ -361,31 +370,12 @@ for {set round 1} {$violations > 0 && $round <= $::env(DCF_ANTENNA_ROUNDS)} {inc
   ::accept_congested_guides
 
   # Route again
-  # A pin beside a changed cell can lose its access points, and the router then stops on it (DRT-1231).
-  # Destroy the wires of those pins' nets, read from the router's own output, and route again.
   set drc_report $reports/drt_antenna_route_$round.rpt
-  for {set attempt 1} {1} {incr attempt} {
-    set route_log $reports/drt_antenna_route_${round}_$attempt.log
-    set start [clock seconds]
-    set failed [catch {tee -file $route_log [list detailed_route -output_drc $drc_report {*}$route_args]} message]
-    puts "antenna: round $round route attempt $attempt took [expr {[clock seconds] - $start}] s"
-    if {!$failed} break
-    set stream [open $route_log]
-    set text [read $stream]
-    close $stream
-    set nets {}
-    foreach {match pin} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $text] {
-      set iterm [$block findITerm $pin]
-      if {$iterm ne "NULL" && [$iterm getNet] ne "NULL" && [[$iterm getNet] getWire] ne "NULL"} {
-        odb::dbWire_destroy [[$iterm getNet] getWire]
-        lappend nets [[$iterm getNet] getName]
-      }
-    }
-    if {$attempt >= 3 || ![llength $nets]} {
-      utl::error FLW 963 "antenna: detailed routing stopped: $message"
-    }
-    puts "antenna: route attempt $attempt stopped on pins without access, wires of [llength $nets] nets destroyed"
+  set start [clock seconds]
+  if {[catch {detailed_route -output_drc $drc_report {*}$route_args} message]} {
+    utl::error FLW 963 "antenna: detailed routing stopped: $message"
   }
+  puts "antenna: round $round route took [expr {[clock seconds] - $start}] s"
   set markers [::antenna::count_markers $drc_report]
 
   set violations [check_antennas -report_file $reports/drt_antennas_$round.log]
