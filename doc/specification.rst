@@ -505,8 +505,11 @@ takes up to 0.17 ns of slew on eight at the typical corner. The copies are
 sinks of the tap trees and drive their registers without a tree of their own.
 Registers without a gate then sit about two levels above the gated ones, so
 after the tree every leaf whose registers arrive more than 0.1 ns before the
-median gets a chain of 1x buffers (about 0.12 ns each) in front of them. The
-macros keep their early clock, which their read paths use.
+median gets a chain of buffers (about 0.12 ns each) in front of them. The
+chain is 1x except its last buffer, a 2x, which drives up to eight registers:
+a 1x there gave 173 ps of clock slew at the typical corner, over the 150 ps
+limit (runs/clock_leaf_slew.rst). The macros keep their early clock, which
+their read paths use.
 
 The insertion delay follows from the die. The core_clk port is on the west
 edge, and the trunk from it to a tap runs 2.1 mm to the gap, 0.6 mm up or down
@@ -649,7 +652,13 @@ row. Samples enter at the west edge at their lane's height, flow east along
 their channel, and leave at the east edge. North-south traffic (APB, BIST, the
 inverter and test) runs in the macro-free columns west and east of the macro
 field, because the macros block Metal1 to Metal4. The inverter sits in the east
-column at the middle band.
+column at the middle band. Its request registers, which take each lane's
+entry state, are held there in an array beside the macro field during global
+placement, so that the long wire from a lane falls on the request transfer,
+which has no logic and the whole cycle. Left free, the placer put lane 0's
+registers beside its state macros, 1.4 mm west of the inverter's first
+stage, whose normalization logic then crossed the macro rows
+(runs/placement_inverter.rst).
 
 The 512x64 macro is 784.48 by 191.34 um and the 512x32 macro 416.64 by
 191.34 um, so the 15 macros take 2.04 mm2. The even row of a band is
