@@ -53,7 +53,13 @@ if [ "$stage" = eco ]; then
     echo "flow: eco kept"
   else
     rm -f "$eco_odb"
-    "${orfs[@]}" run RUN_SCRIPT="$flow_dir/scripts/eco.tcl" RUN_LOG_NAME_STEM=5_4_eco "$@" || status=$?
+    "${orfs[@]}" run RUN_SCRIPT="$flow_dir/scripts/eco_extract.tcl" RUN_LOG_NAME_STEM=5_4_eco_extract "$@" || status=$?
+    if [ $status = 0 ]; then
+      "${orfs[@]}" run RUN_SCRIPT="$flow_dir/scripts/eco_shift.tcl" RUN_LOG_NAME_STEM=5_4_eco_shift "$@" || status=$?
+    fi
+    if [ $status = 0 ]; then
+      "${orfs[@]}" run RUN_SCRIPT="$flow_dir/scripts/eco.tcl" RUN_LOG_NAME_STEM=5_4_eco "$@" || status=$?
+    fi
     [ -f "$eco_odb" ] || status=1
     [ $status = 0 ] || rm -f "$eco_odb"
   fi

@@ -49,7 +49,8 @@ STAGES = [
      ["flow/scripts/route_pre.tcl", "flow/scripts/decap.tcl", "flow/scripts/cut_spacing.tcl",
       "flow/scripts/route_post.tcl", "flow/scripts/reroute.tcl"]),
     ("eco", ("5_4_", "6_1_fill", "eco_"), "6_1_fill.odb",
-     ["flow/scripts/eco.tcl", "flow/scripts/reroute.tcl", "flow/scripts/guides.tcl"]),
+     ["flow/scripts/eco_extract.tcl", "flow/scripts/eco_shift.tcl", "flow/scripts/eco.tcl", "flow/scripts/reroute.tcl",
+      "flow/scripts/guides.tcl"]),
     ("finish", ("6_",), "6_final.gds", []),
 ]
 # Results without a stage prefix

@@ -1,7 +1,7 @@
 # Timing ECO on the routed database
 
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_route.odb 5_route.sdc
+load_design 5_4_eco_shift.odb 5_route.sdc
 set_thread_count $::env(NUM_CORES)
 set block [ord::get_db_block]
 
@@ -52,6 +52,18 @@ foreach inst [$block getInsts] {
   dict set cells_before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
 
+# Count the shift-mode hold buffers and their nets as changes of this ECO.
+set stream [open $::env(RESULTS_DIR)/5_4_eco_shift_changes.txt]
+foreach line [split [read $stream] "\n"] {
+  lassign $line kind name
+  if {$kind eq "cell"} {
+    dict unset cells_before $name
+  } elseif {$kind eq "net"} {
+    dict unset nets_before $name
+  }
+}
+close $stream
+
 # Take out the fillers and decap cells, so that new and resized cells find room. The routed wires stay
 # as they are, and the global router, which counts them as used, only routes the nets that change. A fresh
 # global route in this session saw every routed net as done and estimated nothing, and the fillers
@@ -59,17 +71,21 @@ foreach inst [$block getInsts] {
 #
 # Repair reads the extracted wires. The placement estimate saw -0.16 ns of setup on run r3's routed
 # database, where the extracted wires gave -2.28 ns, so it left the real misses alone. Nets that the repair
-# changes lose their extracted values and are timed without wire (RSZ-0075 on long ones).
-set spacers {}
+# changes lose their extracted values and are timed without wire (RSZ-0075 on long ones). The wires are
+# extracted in a session of their own (eco_extract.tcl), because extraction in this one left
+# non-orthogonal segments at pins that stopped the router (DRT-1010).
+set decaps {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
-  if {[$master getType] eq "CORE_SPACER"} {
-    lappend spacers [list [$master getName] {*}[$inst getLocation] [$inst getOrient]]
+  if {[$master getType] eq "CORE_SPACER" && [$master getName] ni $::env(FILL_CELLS)} {
+    lappend decaps [list [$master getName] {*}[$inst getLocation] [$inst getOrient]]
   }
 }
 remove_fillers
 if {$::env(DCF_ECO_PARASITICS) eq "extracted"} {
-  ::eco_extract eco_before
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $::env(RESULTS_DIR)/eco_before.spef
+  }
   ::eco_report "extracted wires of the routed database"
 } else {
   estimate_parasitics -placement
@@ -194,9 +210,10 @@ global_route -end_incremental -allow_congestion -congestion_report_file $::env(R
 repair_antennas -iterations 1 -ratio_margin $::env(DCF_ANTENNA_MARGIN_PCT) -diode_only
 check_placement -verbose
 
-# Put every decap and filler back where it was, unless a new or moved cell now covers its sites. New
-# spacers beside untouched cells took the access points of their pins, and the router stopped on them
-# (DRT-1231), so the sites that stay empty are filled only after routing.
+# Put every decap back where it was, unless a new or moved cell now covers its sites, so that the router
+# sees the cells that it saw in the first routing. Fillers come only after it, as in the flow: restored
+# before routing, they stood beside pins that then had no access point (DRT-1231 on the same scan input
+# in two databases).
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 set taken [dict create]
 foreach inst [$block getInsts] {
@@ -209,8 +226,8 @@ foreach inst [$block getInsts] {
 set restored 0
 set dropped 0
 set index 0
-foreach spacer $spacers {
-  lassign $spacer master_name x y orient
+foreach decap $decaps {
+  lassign $decap master_name x y orient
   set master [[ord::get_db] findMaster $master_name]
   set x_end [expr {$x + [$master getWidth]}]
   set free 1
@@ -226,7 +243,7 @@ foreach spacer $spacers {
     incr dropped
     continue
   }
-  set inst [odb::dbInst_create $block $master "eco_spacer_$index"]
+  set inst [odb::dbInst_create $block $master "eco_decap_$index"]
   $inst setOrient $orient
   $inst setLocation $x $y
   $inst setPlacementStatus PLACED
@@ -234,7 +251,7 @@ foreach spacer $spacers {
   incr index
 }
 global_connect
-puts "eco: $restored decap and filler cells put back, $dropped left out where new or moved cells stand"
+puts "eco: $restored decap cells put back, $dropped left out where new or moved cells stand"
 check_placement -verbose
 
 # Let the router take the few gcells that the incremental route left over capacity.

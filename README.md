@@ -158,8 +158,8 @@ check on the synthesized netlist. It takes about 20 minutes at 8 threads.
 | `make xprop` | four-state reset simulation in Icarus, after a run that must fail |
 | `make flow-ci` | the flow through placement and its checks (`flow/ci.sh`) |
 | `make place` | synthesis, floorplan and placement into build/flow |
-| `make layout` | the whole flow to the final database and GDS |
-| `make eco` | the flow to the routed database, the ECO on it and the final stage (stops on DRT-1231, see runs/eco_pin_access.rst) |
+| `make layout` | the whole flow to the final database and GDS, the ECO included |
+| `make eco` | the flow to the routed database and the ECO on it (repair on the extracted wires, then routing of the nets that changed) |
 | `make fill` | the density fill into `6_final_fill.gds`, and the same fill into `6_final_filled.odb` |
 | `make fill-timing` | setup and hold with the fill extracted as grounded metal, at the slow and fast corners |
 | `make bist-sim` | memory BIST through APB on the final netlist, with a planted fault first checked against the wrong macro |
@@ -168,6 +168,14 @@ check on the synthesized netlist. It takes about 20 minutes at 8 threads.
 | `make signoff` | `make layout`, the density fill, the complete `signoff run`, and the project's own checks: scan shift through every chain of the final netlist, memory BIST on it, the four-state reset simulation, the layout targets that sign-off does not measure, the timing with the fill and the macro-pin reset check, each first shown to fail on a bad input |
 | `make count-cells` | cells per unit |
 | `openroad -python scripts/layout_picture.py ODB PNG` | the layout picture |
+| `openroad -python scripts/unit_picture.py ODB PNG` | the placement coloured by unit |
 
 The build folder, `build/`, is not kept in the repository. The flow's stages
-save a database each, and a stage is rebuilt from the committed files.
+save a database each, and a stage is rebuilt from the committed files. Each
+stage is keyed on the content of what it reads (`flow/stamps.py`: the RTL,
+the constraints, the flow settings and the stage's scripts, the make
+arguments, the `DCF_` settings, the thread count and the tools), so a fresh
+checkout with an earlier build folder rebuilds only from the first stage
+whose inputs changed. `FLOW_STAMPS=0` leaves the folder to make's dates. The
+release figures come from `NUM_CORES=12 make signoff`; another thread count
+gives another placement and routing.
