@@ -49,10 +49,11 @@ fi
 status=0
 if [ "$stage" = eco ]; then
   eco_odb="$work_home/results/ihp-sg13g2/dace_dcf/$variant/6_1_fill.odb"
-  if [ $use_stamps = 1 ] && [ -f "$eco_odb" ]; then
+  eco_spef="$work_home/results/ihp-sg13g2/dace_dcf/$variant/eco_after.spef"
+  if [ $use_stamps = 1 ] && [ -f "$eco_odb" ] && [ -f "$eco_spef" ]; then
     echo "flow: eco kept"
   else
-    rm -f "$eco_odb"
+    rm -f "$eco_odb" "$eco_spef"
     "${orfs[@]}" run RUN_SCRIPT="$flow_dir/scripts/eco_extract.tcl" RUN_LOG_NAME_STEM=5_4_eco_extract "$@" || status=$?
     if [ $status = 0 ]; then
       "${orfs[@]}" run RUN_SCRIPT="$flow_dir/scripts/eco_shift.tcl" RUN_LOG_NAME_STEM=5_4_eco_shift "$@" || status=$?
@@ -60,9 +61,16 @@ if [ "$stage" = eco ]; then
     if [ $status = 0 ]; then
       "${orfs[@]}" run RUN_SCRIPT="$flow_dir/scripts/eco.tcl" RUN_LOG_NAME_STEM=5_4_eco "$@" || status=$?
     fi
-    [ -f "$eco_odb" ] || status=1
-    [ $status = 0 ] || rm -f "$eco_odb"
+    [ -f "$eco_odb" ] && [ -f "$eco_spef" ] || status=1
+    [ $status = 0 ] || rm -f "$eco_odb" "$eco_spef"
   fi
+elif [ $use_stamps = 1 ]; then
+  # Build and record one stage at a time, so that a run stopped part way keeps what it finished.
+  for step in synth floorplan place cts grt route finish; do
+    "${orfs[@]}" "$step" "$@" || { status=$?; break; }
+    "${stamps[@]}" record "$work_home" "$variant" "${key_args[@]}" > /dev/null || { status=1; break; }
+    [ "$step" = "$stage" ] && break
+  done
 else
   "${orfs[@]}" "$stage" "$@" || status=$?
 fi

@@ -26,7 +26,7 @@ PROJECT_DIR = os.path.dirname(FLOW_DIR)
 PLATFORM = "ihp-sg13g2"
 DESIGN = "dace_dcf"
 
-# Stage, the ORFS file prefixes that it writes, the result that marks it complete, and the project files
+# Stage, the ORFS file prefixes that it writes, the results that mark it complete, and the project files
 # that it reads beyond those of the earlier stages.
 STAGES = [
     ("synth", ("1_",), "1_synth.sdc",
@@ -48,8 +48,9 @@ STAGES = [
     ("route", ("5_2_", "5_3_", "5_route"), "5_route.odb",
      ["flow/scripts/route_pre.tcl", "flow/scripts/decap.tcl", "flow/scripts/cut_spacing.tcl",
       "flow/scripts/route_post.tcl", "flow/scripts/reroute.tcl"]),
-    ("eco", ("5_4_", "6_1_fill", "eco_"), "6_1_fill.odb",
-     ["flow/scripts/eco_extract.tcl", "flow/scripts/eco_shift.tcl", "flow/scripts/eco.tcl", "flow/scripts/reroute.tcl",
+    ("eco", ("5_4_", "6_1_fill", "eco_"), ("6_1_fill.odb", "eco_after.spef"),
+     ["flow/scripts/eco_extract.tcl", "flow/scripts/eco_shift.tcl", "flow/scripts/eco.tcl", "flow/scripts/decap_keep.tcl",
+      "flow/scripts/reroute.tcl",
       "flow/scripts/guides.tcl"]),
     ("finish", ("6_",), "6_final.gds", []),
 ]
@@ -115,6 +116,11 @@ def stage_keys(args):
     return keys
 
 
+def complete(results, marker):
+    markers = marker if isinstance(marker, tuple) else (marker,)
+    return all(os.path.isfile(os.path.join(results, name)) for name in markers)
+
+
 def stage_of(filename):
     if filename in UNPREFIXED:
         return UNPREFIXED[filename]
@@ -139,8 +145,7 @@ def restore(work_home, variant, args):
     kept = []
     for (name, _, marker, _), key in zip(STAGES, keys):
         path = stamp_path(work_home, variant, name)
-        ok = (os.path.isfile(path) and open(path).read().strip() == key
-              and os.path.isfile(os.path.join(dirs["results"], marker)))
+        ok = os.path.isfile(path) and open(path).read().strip() == key and complete(dirs["results"], marker)
         if not ok:
             break
         kept.append(name)
@@ -190,7 +195,7 @@ def record(work_home, variant, args):
     os.makedirs(os.path.dirname(stamp_path(work_home, variant, "x")), exist_ok=True)
     written = []
     for (name, _, marker, _), key in zip(STAGES, keys):
-        if not os.path.isfile(os.path.join(dirs["results"], marker)):
+        if not complete(dirs["results"], marker):
             break
         with open(stamp_path(work_home, variant, name), "w") as f:
             f.write(key + "\n")

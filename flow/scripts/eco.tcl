@@ -74,13 +74,8 @@ close $stream
 # changes lose their extracted values and are timed without wire (RSZ-0075 on long ones). The wires are
 # extracted in a session of their own (eco_extract.tcl), because extraction in this one left
 # non-orthogonal segments at pins that stopped the router (DRT-1010).
-set decaps {}
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  if {[$master getType] eq "CORE_SPACER" && [$master getName] ni $::env(FILL_CELLS)} {
-    lappend decaps [list [$master getName] {*}[$inst getLocation] [$inst getOrient]]
-  }
-}
+source $::env(DCF_FLOW_DIR)/scripts/decap_keep.tcl
+set decaps [::decaps_record $block]
 remove_fillers
 if {$::env(DCF_ECO_PARASITICS) eq "extracted"} {
   foreach corner $::env(CORNERS) {
@@ -214,43 +209,7 @@ check_placement -verbose
 # sees the cells that it saw in the first routing. Fillers come only after it, as in the flow: restored
 # before routing, they stood beside pins that then had no access point (DRT-1231 on the same scan input
 # in two databases).
-set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
-set taken [dict create]
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getType] eq "CORE_SPACER" || [[$inst getMaster] isBlock]} continue
-  set box [$inst getBBox]
-  for {set y [$box yMin]} {$y < [$box yMax]} {incr y $row_height} {
-    dict lappend taken $y [list [$box xMin] [$box xMax]]
-  }
-}
-set restored 0
-set dropped 0
-set index 0
-foreach decap $decaps {
-  lassign $decap master_name x y orient
-  set master [[ord::get_db] findMaster $master_name]
-  set x_end [expr {$x + [$master getWidth]}]
-  set free 1
-  if {[dict exists $taken $y]} {
-    foreach span [dict get $taken $y] {
-      if {[lindex $span 0] < $x_end && [lindex $span 1] > $x} {
-        set free 0
-        break
-      }
-    }
-  }
-  if {!$free} {
-    incr dropped
-    continue
-  }
-  set inst [odb::dbInst_create $block $master "eco_decap_$index"]
-  $inst setOrient $orient
-  $inst setLocation $x $y
-  $inst setPlacementStatus PLACED
-  incr restored
-  incr index
-}
-global_connect
+lassign [::decaps_restore $block $decaps eco_decap] restored dropped
 puts "eco: $restored decap cells put back, $dropped left out where new or moved cells stand"
 check_placement -verbose
 

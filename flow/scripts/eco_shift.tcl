@@ -20,14 +20,13 @@ puts "eco_shift: shift mode on the extracted wires"
 report_worst_slack -min
 report_tns -min
 
-# Free the filler sites, keeping the decaps where they are
+# Free the sites of fillers and decaps, and put the decaps back after legalizing
+source $::env(DCF_FLOW_DIR)/scripts/decap_keep.tcl
+set decaps [::decaps_record $block]
+remove_fillers
 set before [dict create]
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] in $::env(FILL_CELLS)} {
-    odb::dbInst_destroy $inst
-  } else {
-    dict set before [$inst getName] 1
-  }
+  dict set before [$inst getName] 1
 }
 
 # Repair hold, then legalize only the new buffers
@@ -46,6 +45,8 @@ detailed_placement
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
+lassign [::decaps_restore $block $decaps eco_shift_decap] restored dropped
+puts "eco_shift: $restored decap cells put back, $dropped left out where new cells stand"
 check_placement -verbose
 
 # Hand the new cells and their nets to the ECO
