@@ -47,7 +47,12 @@ count-cells:
 OPENROAD_PYTHON := openroad -python -no_splash
 FINAL := $(RESULTS)/6_final
 
-layout: eco
+# When the ECO stops, the final stage takes the routed database as it is, so that the rest of the build and
+# sign-off still run, and make signoff fails at its end.
+layout:
+	@mkdir -p build; rm -f build/eco_failed
+	flow/run.sh route
+	flow/run.sh eco || echo "FAIL the ECO on the routed database stopped (build/flow/logs/ihp-sg13g2/dace_dcf/base/5_4_eco.log); the final stage took the routed database without it" | tee build/eco_failed
 	flow/run.sh finish
 
 # Timing ECO on the routed database, handed to the final stage as 6_1_fill.odb
@@ -113,6 +118,7 @@ signoff: layout
 	flow/run.sh run RUN_SCRIPT=$(CURDIR)/flow/scripts/fill_odb.tcl RUN_LOG_NAME_STEM=6_fill_odb || status=1; \
 	signoff run $(SIGNOFF) -j $(NUM_CORES) --record || status=1; \
 	$(MAKE) --no-print-directory signoff-checks || status=1; \
+	if [ -e build/eco_failed ]; then cat build/eco_failed; status=1; fi; \
 	exit $$status
 
 clean:

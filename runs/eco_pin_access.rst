@@ -37,3 +37,52 @@ data inputs of flops or inputs of small gates. The run was stopped by hand
 in its second attempt. The next step is to find out, on one such pin, what
 changed beside it (a resized neighbour that legalization shifted by a site,
 or a new buffer), and to move that neighbour rather than destroy wires.
+
+Second look: what the stopped pins have in common
+-------------------------------------------------
+
+The ECO was taken apart on run r3's routed database (runs eco3 to eco8 at
+3 threads, commits 22c94d8 to ba9db37):
+
+- eco3 repeated the ECO of this record with a retry inside the session: the
+  first route stopped on ``g_lane[2].u_lane.u_stat.threshold[2]/SCD``, the
+  same pin as on pass4a, and the second attempt in the same session started
+  from 86,262 markers. A detailed route that stopped leaves the router's
+  state unusable, so a retry needs a new session.
+- eco4 and eco5 repaired on the extracted wires. Extraction in the ECO's own
+  session left non-orthogonal segments at 123 pins, which stopped the router
+  (DRT-1010). The wires are now extracted in a session of their own
+  (``flow/scripts/eco_extract.tcl``), and DRT-1010 did not recur.
+- eco6 also put back only the decaps (fillers after routing, as in the
+  flow), included the cell master in the test for a changed net, and routed
+  again every net with a pin within 2 um of a new, moved or resized cell
+  (7,008 nets). The router still stopped, on 23 pins.
+- A database saved just before that route (own script comparing it with
+  r3) shows that none of the 23 cells changed or moved, and most of their
+  neighbours did not either. Every stopped pin belongs to an untouched net
+  that kept its wires (mostly ``A1`` of ``sg13g2_a22oi_1`` and ``SCD`` of the
+  scan flops).
+- drt0: in a new session on the unchanged r3 database, four of those nets
+  had their wires destroyed and were routed again with no stop.
+
+- eco8 ran the ECO again in a new session with the nets of the 23 pins
+  routed afresh. The router stopped on the same 23 pins, so the stop does
+  not come from their old wires.
+- eco9 allowed vias inside Metal1 pins for the ECO's route: the pin access
+  then failed at its start on other cells (DRT-0073 on ``_148927_/A``).
+- eco10 ran the router's pin access once more just before the route: the
+  same stop (DRT-1231 on ``threshold[2]/SCD`` and others).
+
+The stop is reproducible on the same pins in every ECO session and absent in
+a new session without the ECO's changes (drt0), and none of the stopped
+cells or their nets changed. Its cause inside the router's pin access was
+not found.
+
+The ECO therefore stays open (signoff/pending, ``eco_route``). ``make
+layout`` runs it as a stage between routing and the final stage; when it
+stops, the final stage takes the routed database as it is, the rest of the
+build and sign-off run on it, and ``make signoff`` fails at its end with the
+ECO's failure line. The shift-mode hold pass (``flow/scripts/eco_shift.tcl``,
+-0.25 to +0.05 ns on r3's extracted wires) and the repair on the extracted
+wires (-1.60 to -0.09 ns on r3 before routing, with unrouted new nets) work,
+and reach the database only through that route.
