@@ -1,19 +1,21 @@
-# Decaps kept in place through a change of the routed database
+# Decaps and fillers kept in place through a change of the routed database
 
-# Record the place of every decap, fillers left out.
-proc ::decaps_record {block} {
-  set decaps {}
+# Record the place of every decap and filler.
+proc ::spacers_record {block} {
+  set spacers {}
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
-    if {[$master getType] eq "CORE_SPACER" && [$master getName] ni $::env(FILL_CELLS)} {
-      lappend decaps [list [$master getName] {*}[$inst getLocation] [$inst getOrient]]
+    if {[$master getType] eq "CORE_SPACER"} {
+      lappend spacers [list [$master getName] {*}[$inst getLocation] [$inst getOrient]]
     }
   }
-  return $decaps
+  return $spacers
 }
 
-# Put every recorded decap back where it was, unless a cell now covers its sites.
-proc ::decaps_restore {block decaps prefix} {
+# Put every recorded decap and filler back where it was, unless a cell now covers its sites, and fill the
+# gaps left by removed or moved cells with plain fillers. The router then sees the rows as full as in the
+# first routing, whose decap step filled every gap before it.
+proc ::spacers_restore {block spacers prefix} {
   set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
   set taken [dict create]
   foreach inst [$block getInsts] {
@@ -25,8 +27,8 @@ proc ::decaps_restore {block decaps prefix} {
   }
   set restored 0
   set dropped 0
-  foreach decap $decaps {
-    lassign $decap master_name x y orient
+  foreach spacer $spacers {
+    lassign $spacer master_name x y orient
     set master [[ord::get_db] findMaster $master_name]
     set x_end [expr {$x + [$master getWidth]}]
     set free 1
@@ -48,6 +50,7 @@ proc ::decaps_restore {block decaps prefix} {
     $inst setPlacementStatus PLACED
     incr restored
   }
+  filler_placement $::env(FILL_CELLS)
   global_connect
   return [list $restored $dropped]
 }

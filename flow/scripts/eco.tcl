@@ -75,7 +75,7 @@ close $stream
 # extracted in a session of their own (eco_extract.tcl), because extraction in this one left
 # non-orthogonal segments at pins that stopped the router (DRT-1010).
 source $::env(DCF_FLOW_DIR)/scripts/decap_keep.tcl
-set decaps [::decaps_record $block]
+set spacers [::spacers_record $block]
 remove_fillers
 if {$::env(DCF_ECO_PARASITICS) eq "extracted"} {
   foreach corner $::env(CORNERS) {
@@ -205,12 +205,11 @@ global_route -end_incremental -allow_congestion -congestion_report_file $::env(R
 repair_antennas -iterations 1 -ratio_margin $::env(DCF_ANTENNA_MARGIN_PCT) -diode_only
 check_placement -verbose
 
-# Put every decap back where it was, unless a new or moved cell now covers its sites, so that the router
-# sees the cells that it saw in the first routing. Fillers come only after it, as in the flow: restored
-# before routing, they stood beside pins that then had no access point (DRT-1231 on the same scan input
-# in two databases).
-lassign [::decaps_restore $block $decaps eco_decap] restored dropped
-puts "eco: $restored decap cells put back, $dropped left out where new or moved cells stand"
+# Put every decap and filler back where it was, unless a new or moved cell now covers its sites, and fill
+# the other gaps with plain fillers. Left open, gaps beside untouched cells stopped the router on their
+# pins (DRT-1231 on 23 pins of run r3), and new decaps beside them did so earlier.
+lassign [::spacers_restore $block $spacers eco_spacer] restored dropped
+puts "eco: $restored decap and filler cells put back, $dropped left out where new or moved cells stand"
 check_placement -verbose
 
 # Let the router take the few gcells that the incremental route left over capacity.

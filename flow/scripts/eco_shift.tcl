@@ -20,9 +20,9 @@ puts "eco_shift: shift mode on the extracted wires"
 report_worst_slack -min
 report_tns -min
 
-# Free the sites of fillers and decaps, and put the decaps back after legalizing
+# Free the sites of fillers and decaps, and put them back after legalizing
 source $::env(DCF_FLOW_DIR)/scripts/decap_keep.tcl
-set decaps [::decaps_record $block]
+set spacers [::spacers_record $block]
 remove_fillers
 set before [dict create]
 foreach inst [$block getInsts] {
@@ -45,8 +45,8 @@ detailed_placement
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
-lassign [::decaps_restore $block $decaps eco_shift_decap] restored dropped
-puts "eco_shift: $restored decap cells put back, $dropped left out where new cells stand"
+lassign [::spacers_restore $block $spacers eco_shift_spacer] restored dropped
+puts "eco_shift: $restored decap and filler cells put back, $dropped left out where new cells stand"
 check_placement -verbose
 
 # Hand the new cells and their nets to the ECO
