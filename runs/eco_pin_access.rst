@@ -86,3 +86,20 @@ ECO's failure line. The shift-mode hold pass (``flow/scripts/eco_shift.tcl``,
 -0.25 to +0.05 ns on r3's extracted wires) and the repair on the extracted
 wires (-1.60 to -0.09 ns on r3 before routing, with unrouted new nets) work,
 and reach the database only through that route.
+
+Gaps beside the stopped pins
+----------------------------
+
+A comparison of the 23 cells with r3's routed database (own script) found
+that several had lost a neighbour: a buffer that the repair removed
+(``fanout55543`` beside ``_286574_``), or fillers that the ECO no longer put
+back before routing (beside ``_272965_``). The flow's decap step fills every
+gap of the rows before the first routing, so the first router never saw such
+gaps. Commit cfed2e6 puts every decap and filler back and then fills the
+other gaps before routing. On r3 (run eco11) its shift pass then stopped in
+the placement check (DPL-0033): the placer's filler step does not see the
+decaps and fillers just put back and placed its fillers over them, and an own
+gap filler tried in a scratch session placed cells outside the rows. So the
+ECO still stops, now in its first pass, and the final stage takes the routed
+database without it. Filling the gaps with cells that the placer sees is the
+next step.
