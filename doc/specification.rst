@@ -658,7 +658,7 @@ placement, so that the long wire from a lane falls on the request transfer,
 which has no logic and the whole cycle. Left free, the placer put lane 0's
 registers beside its state macros, 1.4 mm west of the inverter's first
 stage, whose normalization logic then crossed the macro rows
-(runs/placement_inverter.rst).
+(runs/placement_inverter_entry.rst).
 
 The 512x64 macro is 784.48 by 191.34 um and the 512x32 macro 416.64 by
 191.34 um, so the 15 macros take 2.04 mm2. The even row of a band is

@@ -205,6 +205,38 @@ otherwise.
      - not run
      - not run
      - not read
+   * - e1 (r5's synthesis and floorplan, commit e3d5818 scripts: inverter entry array; gates drive up to two registers directly)
+     - global routing
+     - -0.67 after the hook (-2.59 before it)
+     - not read
+     - none left (25 buffers)
+     - 0
+     - not run
+     - not read
+   * - e2 (e1's placement, commit b4825f2: balance chains end in a 2x buffer)
+     - clock tree
+     - tree stage: no clock pin over 150 ps at typical (e1: 99)
+     - 
+     - not read
+     - not run
+     - not run
+     - not read
+   * - s2 (clean checkout of commit 009df41, ``NUM_CORES=12 make signoff``)
+     - detailed routing with two antenna rounds
+     - -1.57 after the hook (-1.09 before it)
+     - -199.6
+     - none left (128 buffers)
+     - 0
+     - router markers read in the route log
+     - not read
+   * - eco3 to eco12 (run r3's routed database, 3 threads)
+     - ECO trials
+     - -1.60 on r3's extracted wires, -0.09 after repair before routing
+     - 
+     - shift mode -0.25 to +0.05
+     - 
+     - stopped before or in routing (runs/eco_pin_access.rst)
+     - 
 
 The records:
 
@@ -241,6 +273,10 @@ The records:
   taken from decaps and fillers.
 - ``route_pass5.rst``: the third pass, the split-gate tree against the trunk
   with balanced leaves, routed and signed off by groups (r3).
+- ``placement_inverter_entry.rst``: the inverter's request registers held
+  beside its first stage, with placement pictures coloured by unit (e1).
+- ``clock_leaf_slew.rst``: clock-pin slew from the 1x buffer that ended each
+  balance chain (e2).
 
 The r3 run, the latest routed one, has a core of 4,064.16 by 1,818.18 um
 (die 4,085 by 1,840 um) with 210 um channels, 51.36% utilization without
