@@ -103,3 +103,22 @@ gap filler tried in a scratch session placed cells outside the rows. So the
 ECO still stops, now in its first pass, and the final stage takes the routed
 database without it. Filling the gaps with cells that the placer sees is the
 next step.
+
+With the gaps filled, and on the new build
+------------------------------------------
+
+- eco12 (commit 4131d4d, r3): the own gap filler passes the placement
+  check (2,561 fillers around 319,170 decaps and fillers put back in a
+  scratch session), and the shift pass and the ECO's legalization pass. The
+  router still stopped on the same pins (``threshold[2]/SCD``,
+  ``context_cov[2]/SCD`` and others). Gaps are not the cause either.
+- s3 (``make signoff`` of commit e7b3699 on s2's routed database): the
+  shift pass mended shift-mode hold from -0.19 to +0.05 ns with 27 buffers.
+  On the extracted wires the ECO read setup -0.71 ns (TNS -3.46 ns) and hold
+  +0.01 ns, and 412 slew, 67 capacitance and 7 fanout violations, mostly on
+  clock-gate enable and scan-enable nets. repair_design (209 buffers, 327
+  cells resized) and repair_timing took setup to -0.041 ns on one endpoint
+  (``u_inverter.s1_mant_c[7]``) and hold to +0.051 ns. The legalization of
+  the changed cells then left 168 overlaps between resized cells and their
+  locked neighbours (DPL-0033), so the ECO stopped there and the final stage
+  took the routed database without it.
