@@ -229,6 +229,14 @@ otherwise.
      - 0
      - router markers read in the route log
      - not read
+   * - s3 (clean checkout of commit e7b3699 in s2's build folder, ``NUM_CORES=12 make signoff``; stages to routing kept)
+     - ECO stopped (DPL-0033), final stage, fill, sign-off running at landing
+     - sign-off func -1.31 (slow, APB read into the core)
+     - 
+     - -0.053 fast; shift -0.131
+     - 0
+     - sign-off DRC not ended
+     - not read
    * - eco3 to eco12 (run r3's routed database, 3 threads)
      - ECO trials
      - -1.60 on r3's extracted wires, -0.09 after repair before routing

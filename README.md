@@ -11,9 +11,10 @@ clock loads thresholds and settings and runs memory BIST over the 15 macros.
 
 ![layout](runs/layout.png)
 
-The routed design of run r3 (see below): macros in blue, standard cells in
+The final database of run s3 (see below): macros in blue, standard cells in
 grey by density (fillers and decaps left out), three lane bands from top to
-bottom with samples entering on the west. The dots are the spare clusters.
+bottom with samples entering on the west, the lanes' statistic and class
+logic and the inverter in the east column. The dots are the spare clusters.
 
 The specification is [doc/specification.rst](doc/specification.rst), the
 ports and registers are in [doc/interface.rst](doc/interface.rst), and the
@@ -23,30 +24,31 @@ block into the chip are in [doc/integration.rst](doc/integration.rst). The RTL
 is frozen: a change now needs a reason from a report, a review or a failing
 test.
 
-The design is not signed off. Run r3, the newest routed build, misses setup
-by 2.28 ns on a few inverter paths and hold by 0.10 ns on macro data inputs,
-and has slew, capacitance, clock-pin slew and antenna misses. Its LVS is
-clean, and the rest of what sign-off had finished on it at landing passed
-(below).
+The design is not signed off. The newest build, run s3, is the first one
+that `make signoff` took from a clean checkout through routing, the final
+stage, the fill and sign-off: commit 009df41 built it to the routed database
+(run s2, `NUM_CORES=12`), and commit e7b3699, whose stage keys matched, took
+it from there. Its ECO stopped (runs/eco_pin_access.rst), so the final stage
+used the routed database as it was. On its extracted wires it misses setup
+by 1.31 ns on the APB read path into the core, hold by 0.05 ns at the fast
+corner and by 0.13 ns in shift mode, and has slew and capacitance misses on
+clock-gate and scan enables; one antenna net is left. Sign-off of s3 was
+still running its DRC at landing, so it gave no verdict.
 
 ## Targets and results
 
 Bench, coverage and mutant figures come from CI from a clean checkout of
-commit 89554b6 (later commits change documents and the pending list only). Layout figures come from run r3 (runs/route_pass5.rst):
-synthesis, floorplan and global placement of a clean checkout of commit
-11db75e (run r2, started with `make signoff`), then tie sharing, the planned
-clock tree, global and detailed routing, the final stage, the fill and the
-fill database with the settings that commit 89fa4fa made the flow's
-defaults, each stage restarted from the saved database of the one before,
-on the 4,064.16 um core of the earlier outline. The flow has since narrowed
-the core to 3,931.20 um for the utilization target: run r5, a clean checkout
-of commit f7b816b with that core and r3's settings, reached the end of the
-global-route repair with no overflow, setup -0.89 ns, hold -0.017 ns on one
-macro data input and no antenna net, and was not routed further. Sign-off
-figures come from `signoff run` on r3 in groups of checks with their own
-output folders; the complete
-`make signoff` has not run as one command. Figures of the earlier passes are
-in runs/route_first.rst and runs/route_pass4.rst.
+commit e7b3699 (later commits change documents, records and the pending
+list only). Layout figures name their run. s2 and s3 are one build on the
+3,931.20 um core: s2 is `NUM_CORES=12 make signoff` from a clean checkout of
+commit 009df41, stopped after routing (its ECO stage was an earlier one), and
+s3 is `NUM_CORES=12 make signoff` from a clean checkout of commit e7b3699 in
+s2's build folder, where every stage up to routing had the same inputs and
+was kept (flow/stamps.py). s3's sign-off figures below are read from the
+sign-off tool's own reports in its output folder while its DRC was still
+running at landing; the verdict and report.json were not reached. Figures
+marked r3 come from the earlier routed build on the 4,064.16 um core
+(runs/route_pass5.rst), signed off in groups.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -57,13 +59,13 @@ in runs/route_first.rst and runs/route_pass4.rst.
 | Mutants | 26 of 30, and 14 of 20 in control logic | 29 of 30, 20 of 20 | `make bench`, CI |
 | Size, structure, equivalence, RTL match, crossings | pass | pass | sign-off `size`, `structure`, `equiv`, `rtl`, `crossings`, r3 |
 | Gate simulation | every run passes on both netlists | 20 of 20 | sign-off `gatesim`, r3 |
-| Utilization | 53% plus or minus 1 point, final database | 51.36% on the 4,064.16 um core; the flow's core is now 3,931.20 um: 53.16% after global routing (r5) | own check, r3 |
+| Utilization | 53% plus or minus 1 point, final database | r3: 51.36% on the 4,064.16 um core; the 3,931.20 um core gave 53.16% after global routing (r5); not measured on s3 at landing | own check, r3 |
 | Scan | at least eight balanced chains, shift on the final netlist | 8 chains of 1,464 to 1,465 flops; both patterns shift through every chain | `scripts/scan_shift_sim.py`, r3 |
 | Memory BIST on the final netlist | passes, a planted fault reported on its macro | passes with unit delays and with the routed delays of the slow and fast corners (SDF); the planted fault sets only its macro's bit | `make bist-sim`, `make bist-sim-sdf`, r3 |
-| Global routing | no overflow | 0 overflow; setup -1.08 ns and no hold miss after the repair hook | r3 |
-| Detailed routing | no marker | 0 markers after 66 minutes at 8 threads | r3 |
-| Setup and hold, routed and extracted | not negative in every mode and corner | func setup -2.28 ns (73 endpoints, inverter paths); hold -0.07 ns slow, -0.10 ns fast (4 and 21 endpoints, write data into the odd hi macros); shift removal -0.16 ns and hold -0.12 ns on `apb_rst_n`; no output hold miss | sign-off `slack`, r3 |
-| Slew, capacitance, fanout | within Liberty and the SDC | 365 pins over slew (worst 4.77 ns, enable inputs of split clock gates), 128 over capacitance (slow corner) | sign-off `electrical`, r3 |
+| Global routing | no overflow | s2: 0 overflow, 20.4% of resources; the repair hook took 31 minutes (r3: 67); setup -1.57 ns on the global routes, hold repaired | s2 |
+| Detailed routing | no marker | s2: 0 markers after the first route and after each of two antenna rounds, at 12 threads | s2 |
+| Setup and hold, routed and extracted | not negative in every mode and corner | s3: func and mbist setup -1.31 ns at the slow corner (APB read data into `u_regs.ack_rdata`, a 2x buffer driving 0.49 pF at the end); hold -0.053 ns at the fast corner; shift hold -0.131 ns slow, -0.056 ns fast. The flow's own extraction of the same database read core setup -0.71 ns before the ECO | sign-off `timing` reports, s3 |
+| Slew, capacitance, fanout | within Liberty and the SDC | s3: about 286 pins over slew (worst 4.86 ns on clock-gate enable and scan-enable nets) and about 120 over capacitance (worst 728 fF) at the slow corner, 6 over fanout | sign-off `timing` reports, s3 |
 | Clocks | port registers within 0.5 ns of the mean; clock-pin slew 150 ps at typical | port registers pass in every mode and corner; 64 of 12,127 clock pins over 150 ps (worst 179 ps) | sign-off `clocks`, r3 |
 | Clock spread and insertion, core_clk | 0.5 ns spread at each corner, 3.0 ns insertion | spread 0.71 ns slow, 0.39 ns fast; insertion 3.36 ns slow (mean 2.99 ns), 1.54 ns fast | own check, r3 |
 | Decap | at least 4% of the cell area, in the channels and at the clock buffers | 4.50% placed for it before routing, a decap within 10 um of 99.8% of the clock buffers | decap step and own check, r3 |
@@ -72,7 +74,7 @@ in runs/route_first.rst and runs/route_pass4.rst.
 | Macro pins fed only by flops without asynchronous reset | required | none with one, on the final netlist | `scripts/check_macro_fanin.py`, r3 |
 | Hand-off views and their checks | every view agrees with the others; models within 10 ps of the block's timing | every check passes (LEF, GDS, netlist and models agree; slow and fast models within 6.4 ps) | `make handoff`, r3 |
 | Timing on the filled database | as above, with the fill | sign-off's extraction leaves the fill out; with the fill extracted as grounded metal, slow setup -2.68 ns, hold -0.03 ns slow and -0.09 ns fast | `make fill-timing`, r3 |
-| Antennas | none | 0 after the repair on the global routes; 84 nets once routed (worst 205.46 against 200) | sign-off `antenna`, r3 |
+| Antennas | none | s3: 1 net (s2's repair after routing took 86 nets to 6 and then to 1 in two rounds, with 325 diodes) | sign-off `antenna`, s3 |
 | LVS on the filled GDS | clean | clean: every item passes, and pass4a's merged-cut short does not recur with the wider cut spacing | sign-off `lvs`, r3 |
 | DRC and density on the filled GDS | clean | not finished at landing: the density, front-end, well and back-end metal decks found no marker, the maximal-rule deck was still running; fill.py estimates the emptiest Metal2 window at 24.9% against 25% | sign-off `drc`, r3 |
 | Grid | every supply pin on a connected supply net | pass | sign-off `grid`, r3 |
@@ -81,13 +83,12 @@ in runs/route_first.rst and runs/route_pass4.rst.
 | Routing and macros | no marker, open or short; macros in the die, on the grid, views agreeing | pass | sign-off `routing`, `macros`, r3 |
 | Static IR drop | 1.6% per rail at the peak workload | pass; 0.65% (7.75 mV) worst rail | sign-off `ir`, r3 |
 
-Sign-off groups on r3 at landing: `timing` OPEN (slack, clocks, electrical;
-corners, parasitics, sdc, constrained and exceptions pass), `logic` PASS
-(size, equiv, rtl, structure, crossings), `gatesim` PASS, `lvs` PASS on
-every item (its only failure is that signoff/pending still listed the short
-of pass4a, since removed), `layout` with placement, grid, power, IR drop,
-routing and macros passed and antenna open, and `drc` still running in its
-maximal-rule deck after its other decks found no marker. Memory BIST with the routed delays passes on r3.
+Sign-off groups on r3 (earlier build): `timing` OPEN, `logic` PASS (size,
+equiv, rtl, structure, crossings), `gatesim` PASS, `lvs` PASS, `layout` with
+placement, grid, power, IR drop, routing and macros passed and antenna open,
+and `drc` with its density, front-end, well and back-end decks clean and the
+maximal-rule deck unfinished. Sign-off of s3 ran all groups at once and had
+not ended at landing.
 
 ## What is closed and what is open
 
@@ -95,40 +96,46 @@ Closed: the specification with its bit-exact arithmetic, the interface, the
 review table, the full-size RTL (frozen), the reference model, the testbench
 with all runs passing, coverage and the mutant bars met in CI, the
 constraints for each mode with their crossings listed, and a flow that runs
-from synthesis through scan, tie sharing, a planned clock trunk with split
-clock gates and balanced leaves, repair on the global routes, routing, decap
-and spare cells to a filled GDS and a database with the fill. On r3 the
-routed netlist is proved equivalent to the synthesized one and matches the
-RTL, the gate-level simulation passes, scan shifts through every chain, BIST
-passes on the final netlist with unit delays and finds a planted fault, the
-port registers meet sign-off's skew window in every mode, and the hold
-misses fell from 1,650 endpoints (pass4a) to 21. The hand-off views
+from synthesis through scan, tie sharing, the inverter's entry registers
+held beside it, a planned clock trunk with split clock gates and balanced
+leaves, repair on the global routes, routing with antenna repair after it,
+decap and spare cells to a filled GDS and a database with the fill, with
+each stage kept across checkouts while its inputs are unchanged. `make
+signoff` ran from a clean checkout through routing, the final stage, the
+fill and into sign-off (s2, s3). On r3 the routed netlist is proved
+equivalent to the synthesized one and matches the RTL, the gate-level
+simulation passes, scan shifts through every chain, BIST passes on the final
+netlist with unit delays and finds a planted fault, the port registers meet
+sign-off's skew window in every mode, and LVS is clean. The hand-off views
 (`make handoff`) and their checks run and pass on pass4a and r3.
 
 Open, each listed in signoff/pending with its figure:
 
-- Setup on a few inverter paths (-2.28 ns): a placement buffer drives a net
-  of 0.38 pF through the gap between two macros at 2.4 ns of slew, which the
-  repair at 0.75 ns of slew on the global routes did not hold.
-- Hold on the write data of the odd hi macros (-0.10 ns) and the APB reset
-  in shift mode (-0.16 ns removal).
-- Slew and capacitance on the enable nets of the split clock gates and on
-  long fanout nets; 64 clock pins over 150 ps at the typical corner.
-- Clock spread 0.71 ns and insertion 3.36 ns at the slow corner, against 0.5
-  and 3.0 ns.
-- Utilization 51.36% on r3; the narrowed core gives 53.16% after global
-  routing (r5) and has not yet been routed in detail.
+- The ECO on the routed database. It is a stage of `make layout` and
+  `make signoff`, repairs on the extracted wires (on s3 from -0.71 ns to
+  -0.041 ns of setup, hold clean) and mends shift-mode hold (-0.19 to +0.05
+  ns), but its legalization left overlaps on s3 (DPL-0033) and its router
+  stops on the same 23 untouched pins in every ECO session on r3 (DRT-1231).
+  When it stops, the final stage takes the routed database without it and
+  `make signoff` fails at its end (runs/eco_pin_access.rst).
+- Setup on s3 (-1.31 ns, APB read data into the core) and inside the
+  inverter's divider stages; hold at the fast corner (-0.053 ns) and in
+  shift mode (-0.131 ns).
+- Slew and capacitance on the clock-gate enable and scan-enable nets of s3,
+  which the routed wires load far more than the global routes did.
+- One antenna net on s3.
+- Clock-pin slew: the 1x buffer at the end of each balance chain, now a 2x
+  (runs/clock_leaf_slew.rst), not yet measured on a routed build; clock
+  spread and insertion (r3: 0.71 and 3.36 ns against 0.5 and 3.0 ns).
+- Utilization, the layout targets and the final-netlist simulations were not
+  measured on s3 at landing; r3's figures stand in the table.
+- fill.py's estimate of the emptiest Metal2 window: 24.3% on s3 against 25%.
 - Sign-off's extraction leaves the metal fill out (a tool limitation, listed
   with the own figure).
-- The ECO on the routed database (`make eco`) still stops on pins without
-  access points (runs/eco_pin_access.rst), so it is not part of `make
-  signoff`.
-- The antenna repair after detailed routing (runs/antenna_post_route.rst) is
-  in the flow but has not yet run inside it.
-- Memory BIST with the routed delays fails on pass4a and has not been read
-  on r3 at landing; there is no failing-address register, so a BIST failure
-  names its macro only.
-- A complete `make signoff` from one clean checkout has not run to its end.
+- Memory BIST has no failing-address register, so a BIST failure names its
+  macro only.
+- The release (1.0) needs a `make signoff` that ends; s3 did not end before
+  landing.
 
 ## Tools
 
@@ -148,7 +155,7 @@ It runs the reference model's tests, the sign-off tool's lock, design, bench,
 coverage and mutant checks, the four-state reset simulation, the flow through
 detailed placement with its constraint, macro, supply and floorplan checks,
 the early sign-off checks on the placed database, and the macro-pin reset
-check on the synthesized netlist. It takes about 20 minutes at 8 threads.
+check on the synthesized netlist. It took 25 to 40 minutes at 8 threads on this machine, the longer with a layout run beside it.
 
 | Target | What it does |
 |---|---|
