@@ -122,3 +122,13 @@ With the gaps filled, and on the new build
   the changed cells then left 168 overlaps between resized cells and their
   locked neighbours (DPL-0033), so the ECO stopped there and the final stage
   took the routed database without it.
+
+drt1 (r3, commit 4131d4d scripts, 3 threads): a new session that did what
+the ECO does around its repair (decaps and fillers out, an incremental
+global route of four of the stopped pins' nets, every decap and filler put
+back with the gap filler, then the detailed route) passed 20% of the
+router's first iteration, where every ECO session had stopped, with no
+DRT-1231. It was still routing at landing. So the stop follows from the
+repair's own changes (new and resized cells, the diodes of the ECO's
+antenna repair), not from the steps around it. That is where the next
+attempt looks.

@@ -165,7 +165,7 @@ check on the synthesized netlist. It took 25 to 40 minutes at 8 threads on this 
 | `make xprop` | four-state reset simulation in Icarus, after a run that must fail |
 | `make flow-ci` | the flow through placement and its checks (`flow/ci.sh`) |
 | `make place` | synthesis, floorplan and placement into build/flow |
-| `make layout` | the whole flow to the final database and GDS, the ECO included |
+| `make layout` | the whole flow to the final database and GDS, the ECO included (when the ECO stops, the final stage takes the routed database and `make signoff` fails at its end) |
 | `make eco` | the flow to the routed database and the ECO on it (repair on the extracted wires, then routing of the nets that changed) |
 | `make fill` | the density fill into `6_final_fill.gds`, and the same fill into `6_final_filled.odb` |
 | `make fill-timing` | setup and hold with the fill extracted as grounded metal, at the slow and fast corners |
