@@ -309,6 +309,8 @@ def inject_geometry(arguments, block, spare_pattern):
             members, centre = clusters[int(numpy.bincount(nearest).argmax())]
             core = block.getCoreArea()
             for instance in members:
+                # Spare cells are held in place, and odb refuses to move a FIRM cell.
+                instance.setPlacementStatus("PLACED")
                 x, y = instance.getLocation()
                 instance.setLocation(int(core.xMin() + x - centre[0] * dbu), int(core.yMin() + y - centre[1] * dbu))
             progress(f"injected spare: the cluster nearest to the most cells, at ({centre[0]:.0f}, {centre[1]:.0f}) "

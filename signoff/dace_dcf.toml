@@ -85,3 +85,8 @@ reason = "read data and response, held without reset while the acknowledge is hi
 scheme = "qualified"
 from = ["u_apb.req_addr", "u_apb.req_wdata", "u_apb.req_write"]
 reason = "address, write data and direction, held without reset while the request is high and taken by the core after its synchronized request"
+
+# The kit's extra rules are left out, as at a release of over 10,000 cells: on run s3 they ran over an
+# hour beside the main rules and had not ended.
+[decks]
+extra_rules = false
