@@ -52,7 +52,7 @@ FINAL := $(RESULTS)/6_final
 layout:
 	@mkdir -p build; rm -f build/eco_failed
 	flow/run.sh route
-	flow/run.sh eco || echo "FAIL the ECO on the routed database stopped (build/flow/logs/ihp-sg13g2/dace_dcf/base/5_4_eco.log); the final stage took the routed database without it" | tee build/eco_failed
+	flow/run.sh eco || echo "FAIL the ECO on the routed database stopped (build/flow/logs/ihp-sg13g2/dace_dcf/base/5_4_eco*.log); the final stage took the routed database without it" | tee build/eco_failed
 	flow/run.sh finish
 
 # Timing ECO on the routed database, handed to the final stage as 6_1_fill.odb

@@ -61,6 +61,17 @@ if [ "$stage" = eco ]; then
     if [ $status = 0 ]; then
       "${orfs[@]}" run RUN_SCRIPT="$flow_dir/scripts/eco.tcl" RUN_LOG_NAME_STEM=5_4_eco "$@" || status=$?
     fi
+    if [ $status = 0 ]; then
+      "${orfs[@]}" run RUN_SCRIPT="$flow_dir/scripts/eco_route.tcl" RUN_LOG_NAME_STEM=5_4_eco_route "$@" || status=$?
+    fi
+    # When the antenna repair stops, hand over the ECO's routed database without it; sign-off's antenna
+    # check then reads what is left.
+    if [ $status = 0 ] && ! "${orfs[@]}" run RUN_SCRIPT="$flow_dir/scripts/eco_antenna.tcl" \
+                             RUN_LOG_NAME_STEM=5_4_eco_antenna "$@"; then
+      echo "flow: the ECO's antenna repair stopped (5_4_eco_antenna.log); the ECO goes on without it"
+      "${orfs[@]}" run RUN_SCRIPT="$flow_dir/scripts/eco_antenna.tcl" RUN_LOG_NAME_STEM=5_4_eco_antenna_none \
+        DCF_ANTENNA_ROUNDS=0 "$@" || status=$?
+    fi
     [ -f "$eco_odb" ] && [ -f "$eco_spef" ] || status=1
     [ $status = 0 ] || rm -f "$eco_odb" "$eco_spef"
   fi

@@ -132,3 +132,43 @@ DRT-1231. It was still routing at landing. So the stop follows from the
 repair's own changes (new and resized cells, the diodes of the ECO's
 antenna repair), not from the steps around it. That is where the next
 attempt looks.
+
+The two causes (run eco13)
+--------------------------
+
+eco13 (3 to 4 sessions on s2's routed database, 12 threads, scripts of the
+commit that follows this record) found both stops.
+
+Overlaps. Nearly every routed cell is FIRM. The repair resizes FIRM cells in
+place, and the ECO marked only PLACED cells as movable, so the legalizer
+never moved the 340 resized FIRM cells. A resized cell that grew overlapped
+its right neighbour (``fanout58761``, ``sg13g2_buf_4`` at x = 2,424.96 um,
+over ``fanout58760`` at 2,426.88 um, both FIRM). The ECO now makes every new
+or resized cell PLACED for its legalization, locks the others, and gives each
+cell its status back afterwards; the legalization is in a session of its
+own (``flow/scripts/eco_route.tcl``) and checks the rows itself, freeing any
+neighbour that still overlaps::
+
+    eco: 601 new or resized cells, 1026 changed nets, 300248 decaps and fillers to put back
+    eco_route: legalization round 1, 0 overlapping pairs
+
+Pins without access points. With the overlaps gone, the router still
+stopped on three pins whose nets the ECO had destroyed
+(``u_regs.state_data[38]/SCD``, ``_210848_/A1``,
+``g_lane[0].u_lane.u_accum.wb_word[121]/SCD``). The database saved just
+before the route showed wires on those nets again. A scratch session on the
+repaired database counted the nets without wires after each step::
+
+    grw: load: 1074 nets without wire
+    grw: start: 1074 nets without wire
+    grw: end: 1074 nets without wire
+    grw: antennas: 246 nets without wire
+
+``repair_antennas`` on the global routes builds wires from them to measure
+the ratios and leaves them on 828 of the nets to be routed. The router takes
+such a net as routed, and its pins, whose wires end where a global route
+ends, as pins without an access point. Every ECO session before eco13 ran
+this repair just before its route. The repair on the global routes is gone
+from the ECO; the routed antenna repair of the routing stage
+(``flow/scripts/route_post.tcl``) runs after the ECO's route in a new
+session (``flow/scripts/eco_antenna.tcl``).
