@@ -50,7 +50,7 @@ STAGES = [
       "flow/scripts/route_post.tcl", "flow/scripts/reroute.tcl"]),
     ("eco", ("5_4_", "6_1_fill", "eco_"), ("6_1_fill.odb", "eco_after.spef"),
      ["flow/scripts/eco_extract.tcl", "flow/scripts/eco_shift.tcl", "flow/scripts/eco.tcl",
-      "flow/scripts/eco_route.tcl", "flow/scripts/eco_antenna.tcl", "flow/scripts/route_post.tcl", "flow/scripts/decap_keep.tcl",
+      "flow/scripts/eco_route.tcl", "flow/scripts/eco_antenna.tcl", "flow/scripts/eco_spef.tcl", "flow/scripts/route_post.tcl", "flow/scripts/decap_keep.tcl",
       "flow/scripts/reroute.tcl",
       "flow/scripts/guides.tcl"]),
     ("finish", ("6_",), "6_final.gds", []),

@@ -71,9 +71,8 @@ source $::env(DCF_FLOW_DIR)/scripts/decap_keep.tcl
 set spacers [::spacers_record $block]
 remove_fillers
 if {$::env(DCF_ECO_PARASITICS) eq "extracted"} {
-  foreach corner $::env(CORNERS) {
-    read_spef -corner $corner $::env(RESULTS_DIR)/eco_before.spef
-  }
+  source $::env(DCF_FLOW_DIR)/scripts/eco_spef.tcl
+  ::eco_spef_read eco_before
   ::eco_report "extracted wires of the routed database"
 } else {
   estimate_parasitics -placement

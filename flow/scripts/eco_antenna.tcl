@@ -28,10 +28,9 @@ foreach {layer ohms} {Cont 22.0 Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 TopVia1 
 }
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $::env(RESULTS_DIR)/eco_after.spef
-foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $::env(RESULTS_DIR)/eco_after.spef
-}
+source $::env(DCF_FLOW_DIR)/scripts/eco_spef.tcl
+::eco_spef_write eco_after
+::eco_spef_read eco_after
 puts "eco_antenna: routed database after the ECO"
 report_worst_slack -max
 report_worst_slack -min

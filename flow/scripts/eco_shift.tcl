@@ -13,9 +13,8 @@ set ::clock_tree_built 1
 read_sdc $::env(DCF_SDC_DIR)/dace_dcf_shift.sdc
 set_propagated_clock [all_clocks]
 source $::env(PLATFORM_DIR)/setRC.tcl
-foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $::env(RESULTS_DIR)/eco_before.spef
-}
+source $::env(DCF_FLOW_DIR)/scripts/eco_spef.tcl
+::eco_spef_read eco_before
 puts "eco_shift: shift mode on the extracted wires"
 report_worst_slack -min
 report_tns -min
