@@ -483,11 +483,14 @@ signal that qualifies it is high, so they stay valid when one side resets.
 Every clock gate is a ``dcf_clock_gate`` (sg13g2_slgcp_1) with its test enable on
 ``test_scan_en``.
 
+Clock tree
+~~~~~~~~~~
+
 Each clock port drives a 16x buffer placed at its pin. The core clock then
 runs on a planned trunk of 16x buffers, with a repeater every 800 um at most:
 east along lane 1's channel to the 15 um gap between lane 1's hi and
 threshold macros, up and down that gap to the channels of lanes 0 and 2, and
-along each channel in halves of the core width (1,016, 508 and 254 um) to
+along each channel in halves of the core width (983, 491 and 246 um) to
 eight taps, 24 in all. Vertical trunk wires cross a macro row only in that
 gap, because the macros block Metal1 to Metal4. Every core sink is hung on
 the tap of its band and of its eighth of the core width, and the tree builder
@@ -503,24 +506,40 @@ them, with the same enable and test enable. A copy with more than four
 registers drives them through a 4x buffer, because the gate's 1x output
 takes up to 0.17 ns of slew on eight at the typical corner. The copies are
 sinks of the tap trees and drive their registers without a tree of their own.
+The copies of one gate take their enable through a 4x buffer for each group
+of up to eight copies within 300 um, placed among them. Without it, the
+repair on the global routes put one 1x buffer on seven copies along 2.5 mm of
+channel, at 4.8 ns of slew (run r3).
+
+The tree builder stops dividing a net once it has eight sinks or fewer,
+however far apart they lie. After the tree, every last-level net whose sinks
+span more than 100 um (half perimeter), or whose buffer lies more than 50 um
+from their centre, therefore gets a 4x leaf buffer for each group of up to
+eight sinks within 30 um, placed at the group's centre.
+
 Registers without a gate then sit about two levels above the gated ones, so
-after the tree every leaf whose registers arrive more than 0.1 ns before the
-median gets a chain of buffers (about 0.12 ns each) in front of them. The
-chain is 1x except its last buffer, a 2x, which drives up to eight registers:
-a 1x there gave 173 ps of clock slew at the typical corner, over the 150 ps
-limit (runs/clock_leaf_slew.rst). The macros keep their early clock, which
-their read paths use.
+every leaf whose registers arrive more than 0.1 ns before the median gets a
+chain of buffers (about 0.12 ns each) in front of them. The chain is 1x except
+its last buffer, a 2x, which drives up to eight registers. A 1x there gave
+up to 173 ps of clock slew at the typical corner on run r3's tree, over the
+150 ps limit, and the 2x gave no pin over it (run e2). The macros keep their
+early clock, which their read paths use.
+
+The ECO after routing upsizes by one step every clock buffer that drives a
+register clock pin with more than 0.16 ns of slew on the extracted wires, to
+keep the pins under sign-off's 150 ps at the typical corner (about 185 ps at
+the slow corner).
 
 The insertion delay follows from the die. The core_clk port is on the west
-edge, and the trunk from it to a tap runs 2.1 mm to the gap, 0.6 mm up or down
-it and 1.8 mm along a channel in halves, 4.5 mm in all. A 16x trunk stage over
+edge, and the trunk from it to a tap runs 2.2 mm to the gap, 0.6 mm up or down
+it and 1.8 mm along a channel in halves, 4.6 mm in all. A 16x trunk stage over
 700 to 800 um of wire takes about 0.28 ns at the slow corner (placement
-parasitics, run p7 in runs/clock_tree_split.rst), so the taps see the clock
-2.0 to 2.2 ns after the port. Below a tap, fanout 8 over its 120 to 170 sinks
-takes the tree builder's 16x root and three levels of 8x buffers, 0.12 to
-0.2 ns each, about 0.6 ns. A gated register has the gate (about 0.22 ns) and
-its 4x buffer (about 0.12 ns) in place of the last level. This gives about
-3.0 ns for the latest register, which is the target at the slow corner.
+parasitics, run p7), so the taps see the clock 2.0 to 2.2 ns after the port.
+Below a tap, fanout 8 over the 120 to 170 sinks planned for it takes the tree
+builder's 16x root and three levels of 8x buffers, 0.12 to 0.2 ns each, about
+0.6 ns. A gated register has the gate (about 0.22 ns) and its 4x buffer
+(about 0.12 ns) in place of the last level. This gives about 3.0 ns for the
+latest register, which is the target at the slow corner.
 
 The spread target follows from the sign-off's window for registers on port
 paths, which for a block with macros is 3% of the period or 500 ps, whichever
@@ -531,10 +550,30 @@ target of 0.30 ns was the window of a block without macros.
 In scan test one clock drives both clock ports, so the APB flops must be
 clocked with the core registers. The APB tree is small, and after the core
 tree is built the flow puts delay cells (sg13g2_dlygate4sd3_1) between the
-``apb_clk`` port and its tree until the APB flops' mean arrival is within
-0.15 ns of the core registers' mean at the slow corner. In functional mode the
-clocks are asynchronous and the APB port budgets count from the mean arrival,
-so the delay changes no functional timing.
+``apb_clk`` port and its tree, one at a time, until the APB flops' mean
+arrival is no more than 0.15 ns under the core registers' mean at the slow
+corner. A cell adds about 0.6 ns, so the APB mean can end up later than the
+core mean. In functional mode the clocks are asynchronous and the APB port
+budgets count from the mean arrival, so the delay changes no functional
+timing.
+
+Run s2 split the 214 clock gates of the netlist into 3,823, with 719 gate
+buffers and 999 enable buffers. Its taps carry 42 to 406 sinks rather than the
+planned 120 to 170, the fewest at the east end, and the tree builder's path
+depth under them is two to six buffers. The leaf split added 875 buffers on
+286 nets, the balance delayed 1,151 of 4,236 leaf nets with 1,873 cells, and
+four delay cells took the APB mean from 1.03 to 3.47 ns against the core's
+3.21 ns. At that stage, on placement parasitics, the core registers were
+clocked from 3.04 to 3.53 ns at the slow corner (median 3.185 ns), a spread of
+0.50 ns. On run s3's routed database, with sign-off's extraction, they are
+clocked from 2.57 to 3.28 ns in the func mode, so the spread has grown to
+0.71 ns, and the insertion delay is still over its target (see
+`Physical targets`_). The port registers still lie inside sign-off's window
+in every mode and corner of run s3. In shift mode, where one clock reaches both trees,
+its registers spread 0.91 ns at the slow corner. Its ECO stopped, and without
+it no register clock pin is over 150 ps at the typical corner (worst 117 ps).
+The nets that feed the enable buffers of the split gates carry run s3's worst
+signal slew, 4.86 ns at the slow corner.
 
 Resets
 ------
@@ -653,12 +692,14 @@ their channel, and leave at the east edge. North-south traffic (APB, BIST, the
 inverter and test) runs in the macro-free columns west and east of the macro
 field, because the macros block Metal1 to Metal4. The inverter sits in the east
 column at the middle band. Its request registers, which take each lane's
-entry state, are held there in an array beside the macro field during global
-placement, so that the long wire from a lane falls on the request transfer,
-which has no logic and the whole cycle. Left free, the placer put lane 0's
-registers beside its state macros, 1.4 mm west of the inverter's first
-stage, whose normalization logic then crossed the macro rows
-(runs/placement_inverter_entry.rst).
+entry state, are held there during global placement, in an array of columns
+24 um apart on every other row, from 40 um east of the macro field at the
+core's middle height. After global placement they are released to the
+legalizer and repair like any cell. The long wire from a lane then falls on
+the request transfer, which has no logic and the whole cycle. Left free, the
+placer put lane 0's registers beside its state macros, 1.4 mm west of the
+inverter's first stage, whose normalization logic then crossed the macro rows
+(run r3).
 
 The 512x64 macro is 784.48 by 191.34 um and the 512x32 macro 416.64 by
 191.34 um, so the 15 macros take 2.04 mm2. The even row of a band is
@@ -672,48 +713,114 @@ core area is the macro area plus the standard-cell area of the final
 database, divided by the 53% utilization. With one tie cell shared by up to
 eight tied pins and the planned clock tree, the standard cells took 1.754 mm2
 at global routing (run r3), and the antenna diodes after routing add little,
-so the core is (2.040 + 1.755) / 0.53 = 7.16 mm2, 3,931.20 um wide (8,190
-sites). The die adds 10 um on each side (3,952 by 1,840 um), inside the
-locked outline of 4,085 by 1,840 um that the first routed builds used. This
-outline is fixed in the flow as numbers, and a later synthesis no longer
-moves it. The floorplan step prints its estimate of the placed utilization
-against the 53% window instead. The macro field starts 500 um from the west edge,
-which leaves an east column of about 1,415 um for the lanes' statistic and
-class logic and the inverter.
+so the core is (2.040 + 1.755) / 0.53 = 7.16 mm2, or 3,938 um at the core
+height. The flow fixes the core at 3,931.20 um (8,190 sites of 0.48 um). The
+die adds at least 10 um on each side, with the core's corner on the site and
+row grid, which gives 3,952 by 1,840 um, inside the locked outline of 4,085 by
+1,840 um that the first routed builds used. The die and core are numbers in
+the flow settings, so a later synthesis does not move them. The floorplan
+step prints its estimate of the placed utilization against the 53% window
+instead (53.1% in run s2). The final database of run s3 holds 1.786 mm2 of
+standard cells and antenna diodes, which gives (2.040 + 1.786) / 7.148 =
+53.5%. The macro field starts 500 um from the west edge of the core, which
+leaves an east column of about 1,415 um for the lanes' statistic and class
+logic and the inverter.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item (run s2)
+     - Place
+   * - die
+     - (0, 0) to (3,952, 1,840) um
+   * - core
+     - (10.08, 11.34) to (3,941.28, 1,829.52) um
+   * - rows
+     - 481 rows of 8,190 sites, cut around the macros and their 10 um keep-out into 815 segments
+   * - channel centres of lanes 0, 1 and 2
+     - y 1,533.2, 920.5 and 307.8 um
+   * - vertical clock trunk, in the gap beside lane 1's threshold macro
+     - x 2,102.4 um
+   * - core_clk and apb_clk port buffers
+     - (10.08, 853.29) and (122.25, 1,825.74) um
+   * - inverter request registers during global placement
+     - 441 cells in 14 columns from x 2,566.7 um, y 797.6 to 1,031.9 um
+
+Power grid
+~~~~~~~~~~
 
 The power grid has Metal1 rails, Metal5 straps over the macros that join
-their Metal4 supply pins, TopMetal1 straps north-south at a 101.34 um pitch (a thirteenth of the third of the die width between taps) and
-TopMetal2 straps east-west at a 100 um pitch, both 8 um wide. VDD and VSS each
-have three TopMetal2 taps on the north edge and three on the south, at a
-sixth, a half and five sixths of the width.
+their Metal4 supply pins, TopMetal1 straps north-south at a 101.34 um pitch
+and TopMetal2 straps east-west at a 100 um pitch, both 8 um wide. VDD and VSS
+each have three TopMetal2 taps on the north edge and three on the south, at a
+sixth, a half and five sixths of the width. Each VDD tap lies a quarter of the
+TopMetal1 pitch west of its point and each VSS tap a quarter pitch east, over
+a TopMetal1 strap of its own net. The TopMetal1 pitch is therefore the whole
+fraction of the third of the die width between taps that lies nearest to
+100 um, 1,317.3 / 13, which rounds to 101.34 um (12 taps on that pitch in run
+s2).
 
 Metal5 straps are built over the macros only, because the rest of the grid
 already holds the drop far below its limit and Metal5 is the only signal
-layer that crosses the macro rows. At the peak workload's 122.1 mW (run
-pass4a) the block draws about 102 mA at 1.2 V. About 1.42 m of standard-cell
-row carries it, so a Metal1 rail, shared by two rows, takes about 0.14 uA per
-um. A 0.44 um rail at 0.135 ohm per square (0.31 ohm per um) fed by via
-stacks under TopMetal1 straps 101.34 um apart drops j r L^2 / 8 = 0.06 mV in
-the middle of a segment, under 0.01% of the supply, and still under 0.1% where
-the local current is ten times the mean. The drop that sign-off measured,
-0.93% on VDD and 0.71% on VSS, lies in TopMetal1 and TopMetal2 between the six
-taps. Metal5 straps of 2 um at a 30 um pitch over the whole core would add
-about 6% to the east-west conductance of the 8 um TopMetal2 straps (0.0145
-ohm per square), which lowers that drop by about 0.05 points, while they would
-take about 13% of the Metal5 tracks over the cells.
+layer that crosses the macro rows. At the peak workload's 108 mW (run s3,
+sign-off's power at the typical corner) the block draws about 90 mA at 1.2 V.
+About 1.28 m of standard-cell row carries it (2,671,796 sites of 0.48 um in
+run s2), so a Metal1 rail, shared by two rows, takes about 0.14 uA per um. A
+0.44 um rail at 0.135 ohm per square (0.31 ohm per um) fed by via stacks
+under TopMetal1 straps 101.34 um apart drops j r L^2 / 8 = 0.06 mV in the
+middle of a segment, under 0.01% of the supply, and still under 0.1% where
+the local current is ten times the mean. The drop that sign-off measured on
+run s3, 7.8 mV on VDD and 7.5 mV on VSS, lies in TopMetal1 and TopMetal2
+between the six taps. Metal5 straps of 2 um at a 30 um pitch over the whole
+core would add about 6% to the east-west conductance of the 8 um TopMetal2
+straps (0.0145 ohm per square), which lowers that drop by about 0.4 mV, while
+they would take about 13% of the Metal5 tracks over the cells.
+
+Decap and spare cells
+~~~~~~~~~~~~~~~~~~~~~
+
+Before detailed routing the flow places decap cells of 4.5% of the
+standard-cell area, half a point above the 4% target. Every clock buffer gets
+a sg13g2_decap_4 on the nearest free site within 20 um, and the rest go to the
+free sites nearest the lanes' accumulator, statistic and class logic and the
+inverter, within 50 um. The step then fills the remaining row gaps, with decap
+cells where four sites or more are free and plain fillers in the rest (see
+`Density fill`_). In run s2 it measured 1,785,246 um2 of standard cells and
+placed 80,342 um2 for the target, 5,292 cells beside the 5,295 clock buffers
+(three found no free site within 20 um) and 5,778 in the arithmetic, all
+within 1.4 um of an arithmetic cell. The antenna repair after routing takes
+out the decaps and fillers beside the gate pins that it protects and places
+diodes there (325 diodes in the final database of run s3).
+
+A spare cluster holds two flops, a NAND2, a NOR2, a MUX2, two inverters and a
+tie-high and tie-low cell, with inputs tied and outputs open. The spare flops
+take the clock of the nearest functional flop within 50 um, or the clock
+root, so that they are clocked in every mode, and they stay out of the scan
+chains. The clusters are placed after detailed placement on a grid whose
+pitch is at most 1.15 times the 150 um reach, so that no point of a grid
+square lies farther than 0.81 of the reach from its centre. The rest of the
+reach is left for the cluster's own spread, its offset from the grid point
+and the clock and repair buffers placed after it. Clusters are added where
+cells remain out of reach. In run s2 the grid had 23 columns and 11 rows
+(170.9 by 165.3 um), 193 of its points had rows nearby, and no cluster had to
+be added. Its 1,737 spare cells take 30,115 um2, 2.00% of the standard-cell
+area.
 
 Density fill
 ------------
 
 The GDS that sign-off reads is the merged final GDS with fill added by
 ``flow/scripts/fill.py`` (``make fill``). It fills Activ, GatPoly, Metal1 to
-Metal5, TopMetal1 and TopMetal2 on their filler datatype (22), in the core
-only and never over a macro, with each layer's fill in a holder cell of its
+Metal5, TopMetal1 and TopMetal2 on their filler datatype (22), inside a
+10 um margin at the die edge, with each layer's fill in a holder cell of its
 own (``FILL_FEOL``, ``FILL_Metal1`` to ``FILL_TopMetal2``). The die is cut
 into tiles of 110 um (260 um for the top metals), and each tile is filled to
 about 45% (top metals 40%). Where a window of 800 by 800 um would come within
 3 points of its minimum, its tiles are filled to capacity, which keeps Metal5
-over 25% in the windows of the macro field.
+over 25% in the windows of the macro field. The front-end layers take no fill
+over a macro, and a metal takes none over a macro that draws on it, so over
+the macros only Metal5, TopMetal1 and TopMetal2 are filled. The last two
+columns give fill.py's estimate for the filled GDS of run s3.
 
 .. list-table::
    :header-rows: 1
@@ -721,23 +828,65 @@ over 25% in the windows of the macro field.
    * - Layer
      - Whole die
      - Any 800 um window
+     - Run s3, whole die
+     - Run s3, windows
    * - Activ
      - 35% to 55%
      - 25% to 65%
+     - 38.2%
+     - 34.5% to 41.5%
    * - GatPoly
      - at least 15%
      - not checked
-   * - Metal1 to Metal5
+     - 26.0%
+     -
+   * - Metal1
      - 35% to 60%
      - 25% to 75%
-   * - TopMetal1, TopMetal2
+     - 41.7%
+     - 40.3% to 43.5%
+   * - Metal2
+     - 35% to 60%
+     - 25% to 75%
+     - 37.2%
+     - 24.3% to 56.0%
+   * - Metal3
+     - 35% to 60%
+     - 25% to 75%
+     - 38.6%
+     - 27.2% to 53.0%
+   * - Metal4
+     - 35% to 60%
+     - 25% to 75%
+     - 45.9%
+     - 36.5% to 50.2%
+   * - Metal5
+     - 35% to 60%
+     - 25% to 75%
+     - 46.7%
+     - 42.2% to 51.3%
+   * - TopMetal1
      - 25% to 70%
      - not checked
+     - 42.4%
+     -
+   * - TopMetal2
+     - 25% to 70%
+     - not checked
+     - 41.9%
+     -
+
+By that estimate the emptiest window of run s3 holds 24.3% Metal2, under the
+25% minimum, and every other figure lies inside its limits. The kit's density
+deck found no marker on run r3, whose emptiest Metal2 window fill.py put at
+24.9%, and it did not finish on run s3.
 
 Activ fill does not fit in the rows, and the standard cells with plain
 fillers leave about 30% Activ. Every row gap of four sites or more therefore
-takes a decap cell (about half Activ) before detailed routing, and only the
-gaps left after routing take plain fillers.
+takes a decap cell (about half Activ) before detailed routing, and the
+narrower gaps take plain fillers at the same time. The filler step after
+routing then finds no gap (none placed in run s2). With the decaps, run s3
+draws 37.7% Activ before fill.
 
 Budgets
 -------
@@ -766,31 +915,46 @@ Physical targets
 ----------------
 
 The targets below are measured on the final database and the filled GDS.
+The final database is the routed database after the ECO, a stage after
+routing that repairs setup, hold and slew on the extracted wires, legalizes
+only the new and resized cells, and routes again only the nets that they
+touch. Run s3's ECO stopped in its legalization, so its final stage took run
+s2's routed database as it was, and run s3's figures below are those of that
+database. The layout target check did not complete on run s3, so its
+utilization comes from the final report's cell areas (see `Floorplan`_), and
+the decap, spare and TopMetal2 figures come from the flow's own steps and the
+construction of the grid.
 
 .. list-table::
    :header-rows: 1
 
    * - Target
      - Value
+     - As built
    * - utilization (macros and standard cells, without fillers, decaps and taps, over the core)
      - 53% plus or minus one point
+     - 53.5% (run s3)
    * - core_clk and apb_clk register clock arrival spread, each corner
      - at most 0.5 ns
+     - core_clk 0.71 ns slow, 0.49 ns typical and 0.36 ns fast, apb_clk 0.40, 0.25 and 0.16 ns, func mode (run s3)
    * - clock insertion delay at the slow corner
      - at most 3.0 ns
+     - core_clk 3.28 ns (mean 2.90 ns), apb_clk 3.48 ns (mean 3.27 ns), func mode (run s3)
    * - decap cell area
      - at least 4% of the standard-cell area, in every lane's channel and beside the clock buffers
+     - 4.50% placed for the target, and a decap in each remaining row gap of four sites or more (run s2)
    * - distance from any standard cell to a spare cluster
      - at most 150 um
+     - 127.2 um from a cluster centre at placement (run s2)
    * - TopMetal2 lines wider than 5 um that run side by side for over 50 um
      - at least 5 um apart
+     - 42 um, the gap between 8 um straps on a 50 um half pitch (run r3 measured 42 um)
    * - static IR drop per rail at the peak workload's power
      - under 1.6%, which is 2% at 1.25 times that power
+     - 0.65% on VDD and 0.63% on VSS at 108 mW (run s3)
 
-The arrival spread and the insertion delay are derived in the clock section.
-The insertion delay also bounds the part of the tree that on-chip variation
-derates without a common path to credit. A spare cluster holds two flops, a NAND2, a NOR2, a MUX2, two
-inverters and a tie-high and tie-low cell, with inputs tied and outputs open.
-The spare flops take the clock of the nearest functional flop within 50 um, or
-the clock root, so that they are clocked in every mode, and they stay out of
-the scan chains.
+Run s3 misses two targets: the core_clk spread at the slow corner, by
+0.21 ns, and the insertion delay at the slow corner, by 0.28 ns on core_clk
+and 0.48 ns on apb_clk. The arrival spread and the insertion delay are
+derived in the clock section. The insertion delay also bounds the part of
+the tree that on-chip variation derates without a common path to credit.

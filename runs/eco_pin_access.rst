@@ -172,3 +172,23 @@ this repair just before its route. The repair on the global routes is gone
 from the ECO; the routed antenna repair of the routing stage
 (``flow/scripts/route_post.tcl``) runs after the ECO's route in a new
 session (``flow/scripts/eco_antenna.tcl``).
+
+Stale global routes. eco13's route then ran all 30 iterations without a
+pin-access stop and ended with 47 shorts, every one between ``net58645`` and
+the Metal4 and Metal5 supply straps. The repair had cut that net from a
+buffer chain across the die (driver at x = 2,498 um, loads near x = 233 um)
+down to two loads, one of them a new buffer at x = 1,971 um, but the net
+kept its 62 stored global routes, which still ran to x = 403 um. The
+database just before the route held the same 62 guides as the routed
+database before the ECO, while the new nets of the repair (101, with no
+stored route) routed clean. The ECO now clears the stored routes of every
+net that it routes again before its incremental global route.
+
+Corner parasitics. Sign-off scales the capacitance of its extraction by
+corner (``*C_UNIT 1.12 PF`` in its slow SPEF, ``0.88 PF`` in its fast one),
+and the flow's extraction is nominal. On s2's routed database the ECO read
+-0.71 ns of setup where sign-off read -1.31 ns. The ECO's extraction is now
+written once per corner with sign-off's unit (``flow/scripts/eco_spef.tcl``).
+Setting the cut resistances of the technology LEF (20 ohm, against 2 ohm
+in the database), as sign-off's extraction does, left the ECO's figure at
+-0.71 ns, so that difference is not the cause.
