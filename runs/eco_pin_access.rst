@@ -180,9 +180,13 @@ buffer chain across the die (driver at x = 2,498 um, loads near x = 233 um)
 down to two loads, one of them a new buffer at x = 1,971 um, but the net
 kept its 62 stored global routes, which still ran to x = 403 um. The
 database just before the route held the same 62 guides as the routed
-database before the ECO, while the new nets of the repair (101, with no
-stored route) routed clean. The ECO now clears the stored routes of every
-net that it routes again before its incremental global route.
+database before the ECO. The incremental global route had routed none of
+the 1,064 nets without wires: in a scratch session they had no stored route
+after it, and its guide file held only the 108,341 routed nets. A plain
+global route on the same database, after clearing the stored routes of the
+nets without wires, routed exactly those nets (568,720 um) and stored their
+routes, ``net58645`` now in 16 guides between its driver and its two loads.
+The ECO's routing session now does that.
 
 Corner parasitics. Sign-off scales the capacitance of its extraction by
 corner (``*C_UNIT 1.12 PF`` in its slow SPEF, ``0.88 PF`` in its fast one),

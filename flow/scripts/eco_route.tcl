@@ -118,24 +118,19 @@ foreach name [dict keys $changed_nets] {
 set neighbour_nets [::reroute_beside $block $moved_boxes [expr {2 * $dbu}]]
 puts "eco_route: [llength $moved_boxes] new, moved or resized cells, [dict size $changed_nets] of their nets and $neighbour_nets nets on pins beside them to route again"
 
-# Drop the stored global routes of every net without wires. The incremental global route takes a stored
-# route as it is, and the router then followed the old route of a net that the repair had cut short
-# (net58645, 47 shorts left after the last iteration, run eco13).
-set unrouted {}
+# Drop the stored global routes of every net without wires and route those nets globally. On a routed
+# database the global router takes every net with wires as done and routes only the others, storing
+# their new routes. An incremental global route here added no route: the nets that the repair had
+# changed kept their old routes (net58645 followed one across the die to 47 shorts, run eco13) and the
+# new nets had none.
+set unrouted 0
 foreach net [$block getNets] {
   if {[$net isSpecial] || [$net getWire] ne "NULL"} continue
   $net clearGuides
-  lappend unrouted $net
+  incr unrouted
 }
-puts "eco_route: [llength $unrouted] nets without wires to route"
-
-# Route them globally, each reconnected inside the incremental route so that the global router takes it
-# as changed. The global router counts the routed wires of the other nets as used.
-global_route -start_incremental -allow_congestion
-foreach net $unrouted {
-  ::reroute_net $net
-}
-global_route -end_incremental -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
+puts "eco_route: $unrouted nets without wires to route"
+global_route -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
 
 # Repair antennas after routing (eco_antenna.tcl), not here. A repair on the global routes leaves the
 # wires that it builds from them on the nets to be routed, and the router then found no access point for
