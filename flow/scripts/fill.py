@@ -37,7 +37,7 @@ GATPOLY_LAYERS = [(5, 0), (5, FILL_DATATYPE)]
 
 
 class Metal:
-    def __init__(self, name, layer, space, trans_space, fill_space, pitch, sizes, small, density, target):
+    def __init__(self, name, layer, space, trans_space, fill_space, pitch, sizes, bars, density, target):
         self.name = name
         self.layer = layer
         self.space = space
@@ -45,7 +45,7 @@ class Metal:
         self.fill_space = fill_space
         self.pitch = pitch
         self.sizes = sizes
-        self.small = small
+        self.bars = bars
         self.density = density
         self.target = target
 
@@ -54,25 +54,31 @@ class Metal:
 # shrinks from tile to tile around a fixed pitch, so neighbouring tiles never come closer than the
 # pitch minus the largest box. Where the grid leaves a tile short, narrow bars follow the preferred
 # direction of the layer. On Metal1 they are 2.4 um tall, which fits between the rails of a filler
-# cell (2.5 um once both rails are kept 0.42 um away).
+# cell (2.5 um once both rails are kept 0.42 um away). Each bar in a layer's list fills what the ones
+# before it left, until the tile meets its target.
 METAL_SIZES = [5.0, 4.5, 4.0, 3.5, 3.0, 2.5, 2.0, 1.5, 1.0]
 TOP_SIZES = [10.0, 9.0, 8.0, 7.0, 6.0, 5.0]
 VERTICAL_BAR = (1.0, 2.4)
 HORIZONTAL_BAR = (2.4, 1.0)
+
+# Metal2 routes run vertically, so the space between them in the logic is narrow and tall. Its bars
+# stand upright, 5 um long and 2 um wide where the gap takes them; with 2.4 um wide bars alone the
+# emptiest window of dace_dcf stayed at 24.3%, under the 25% minimum.
+METAL2_BARS = [(2.0, 5.0), (1.0, 5.0), VERTICAL_BAR]
 METALS = [
-    Metal("Metal1", 8, METAL_SPACE, METAL_TRANS_SPACE, METAL_FILL_SPACE, 5.5, METAL_SIZES, VERTICAL_BAR,
+    Metal("Metal1", 8, METAL_SPACE, METAL_TRANS_SPACE, METAL_FILL_SPACE, 5.5, METAL_SIZES, [VERTICAL_BAR],
           METAL_DENSITY, 0.45),
-    Metal("Metal2", 10, METAL_SPACE, METAL_TRANS_SPACE, METAL_FILL_SPACE, 5.5, METAL_SIZES, HORIZONTAL_BAR,
+    Metal("Metal2", 10, METAL_SPACE, METAL_TRANS_SPACE, METAL_FILL_SPACE, 5.5, METAL_SIZES, METAL2_BARS,
           METAL_DENSITY, 0.45),
-    Metal("Metal3", 30, METAL_SPACE, METAL_TRANS_SPACE, METAL_FILL_SPACE, 5.5, METAL_SIZES, VERTICAL_BAR,
+    Metal("Metal3", 30, METAL_SPACE, METAL_TRANS_SPACE, METAL_FILL_SPACE, 5.5, METAL_SIZES, [VERTICAL_BAR],
           METAL_DENSITY, 0.45),
-    Metal("Metal4", 50, METAL_SPACE, METAL_TRANS_SPACE, METAL_FILL_SPACE, 5.5, METAL_SIZES, HORIZONTAL_BAR,
+    Metal("Metal4", 50, METAL_SPACE, METAL_TRANS_SPACE, METAL_FILL_SPACE, 5.5, METAL_SIZES, [HORIZONTAL_BAR],
           METAL_DENSITY, 0.45),
-    Metal("Metal5", 67, METAL_SPACE, METAL_TRANS_SPACE, METAL_FILL_SPACE, 5.5, METAL_SIZES, VERTICAL_BAR,
+    Metal("Metal5", 67, METAL_SPACE, METAL_TRANS_SPACE, METAL_FILL_SPACE, 5.5, METAL_SIZES, [VERTICAL_BAR],
           METAL_DENSITY, 0.45),
-    Metal("TopMetal1", 126, TOP_SPACE, TOP_TRANS_SPACE, TOP_FILL_SPACE, 13.0, TOP_SIZES, (5.0, 5.0),
+    Metal("TopMetal1", 126, TOP_SPACE, TOP_TRANS_SPACE, TOP_FILL_SPACE, 13.0, TOP_SIZES, [(5.0, 5.0)],
           TOP_DENSITY, 0.40),
-    Metal("TopMetal2", 134, TOP_SPACE, TOP_TRANS_SPACE, TOP_FILL_SPACE, 13.0, TOP_SIZES, (5.0, 5.0),
+    Metal("TopMetal2", 134, TOP_SPACE, TOP_TRANS_SPACE, TOP_FILL_SPACE, 13.0, TOP_SIZES, [(5.0, 5.0)],
           TOP_DENSITY, 0.40),
 ]
 MANUFACTURING_GRID = 0.005
@@ -463,11 +469,13 @@ class Filler:
                               db.Box(0, 0, box, box), db.Point(origin.x + offset, origin.y + offset))
         step_x = db.Vector(pitch, 0)
         step_y = db.Vector(0, pitch)
-        bar = db.Box(0, 0, self.units(metal.small[0]), self.units(metal.small[1]))
-        bar_element = staging.element(f"FILL_{metal.name}_bar", [(metal.layer, bar)])
         fill_space = self.units(metal.fill_space)
-        bar_x = db.Vector(bar.width() + fill_space, 0)
-        bar_y = db.Vector(0, bar.height() + fill_space)
+        bars = []
+        for width, height in metal.bars:
+            bar = db.Box(0, 0, self.units(width), self.units(height))
+            name = f"FILL_{metal.name}_bar_{int(round(width * 1000))}x{int(round(height * 1000))}"
+            bars.append((staging.element(name, [(metal.layer, bar)]), bar,
+                         db.Vector(bar.width() + fill_space, 0), db.Vector(0, bar.height() + fill_space)))
         grid = self.units(MANUFACTURING_GRID)
         half = (fill_space + 1) // 2
 
@@ -486,14 +494,17 @@ class Filler:
         # kept half a fill space inside the tile. KLayout picks the origin per polygon, and per part where
         # it cuts a polygon at a narrow neck, so bars of neighbouring parts can end up closer than the
         # fill space. Those bars are dropped.
-        def bar_fill(key, cell):
-            rest = free[key] - staging.placed(cell, metal.layer).sized(fill_space)
-            rest &= db.Region(tiles[key].enlarged(-half, -half))
-            rest = rest.snapped(grid, grid).sized(-grid)
-            staging.fill(rest, bar_element, bar, bar_x, bar_y, None, cell)
-            close = too_close(cell)
-            while close and staging.remove(cell, bar_element, close):
+        def bar_fill(key, cell, need):
+            for bar_element, bar, bar_x, bar_y in bars:
+                if staging.area(cell) >= need:
+                    break
+                rest = free[key] - staging.placed(cell, metal.layer).sized(fill_space)
+                rest &= db.Region(tiles[key].enlarged(-half, -half))
+                rest = rest.snapped(grid, grid).sized(-grid)
+                staging.fill(rest, bar_element, bar, bar_x, bar_y, None, cell)
                 close = too_close(cell)
+                while close and staging.remove(cell, bar_element, close):
+                    close = too_close(cell)
             return cell
 
         # Measure each tile with the largest box
@@ -530,7 +541,7 @@ class Filler:
                         break
                     staging.discard(candidate)
             else:
-                bar_fill(key, chosen)
+                bar_fill(key, chosen, need)
             kept.append(chosen)
             filled[key] = staging.area(chosen)
         # Copy the chosen fill into the design
