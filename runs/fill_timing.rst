@@ -273,3 +273,14 @@ What was not run
   measurement copy carries the metal fill only. The extraction rules
   describe the seven metal layers (``LayerCount 7``) and nothing below
   them.
+
+Retry with signoff 1.6d
+-----------------------
+
+Sign-off's slack group was run again (``signoff run --only slack``) with
+``files.odb`` set to run s3's filled database (``6_final_filled.odb``,
+943,881 fill shapes). Its three SPEF files, slow, typical and fast, were
+the same as those of s3's sign-off on the database without fill, line for
+line apart from the date, and so were its figures (setup -1.3112 ns, hold
+-0.131 ns). The extraction still leaves the fill out, and the row stays a
+tool row with the own figure beside it.
