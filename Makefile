@@ -47,12 +47,16 @@ count-cells:
 OPENROAD_PYTHON := openroad -python -no_splash
 FINAL := $(RESULTS)/6_final
 
-# When the ECO stops, the final stage takes the routed database as it is, so that the rest of the build and
-# sign-off still run, and make signoff fails at its end.
+# When the ECO stops, or leaves the routed database worse than it found it, the final stage takes the routed
+# database as it is, so that the rest of the build and sign-off still run, and make signoff fails at its end.
 layout:
 	@mkdir -p build; rm -f build/eco_failed
 	flow/run.sh route
 	flow/run.sh eco || echo "FAIL the ECO on the routed database stopped (build/flow/logs/ihp-sg13g2/dace_dcf/base/5_4_eco*.log); the final stage took the routed database without it" | tee build/eco_failed
+	@if [ ! -e build/eco_failed ]; then \
+	  $(PYTHON) flow/eco_accept.py build/flow/logs/ihp-sg13g2/dace_dcf/base $(RESULTS) > build/eco_accept.log 2>&1 \
+	    || grep '^FAIL' build/eco_accept.log > build/eco_failed || echo "FAIL eco_accept did not run" > build/eco_failed; \
+	  cat build/eco_accept.log; fi
 	flow/run.sh finish
 
 # Timing ECO on the routed database, handed to the final stage as 6_1_fill.odb
