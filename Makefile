@@ -121,7 +121,7 @@ signoff: layout
 	test -s $(FINAL)_fill.gds || exit 1; \
 	flow/run.sh run RUN_SCRIPT=$(CURDIR)/flow/scripts/fill_odb.tcl RUN_LOG_NAME_STEM=6_fill_odb || status=1; \
 	signoff run $(SIGNOFF) -j $(NUM_CORES) --record || status=1; \
-	$(MAKE) --no-print-directory signoff-checks || status=1; \
+	$(MAKE) -k --no-print-directory signoff-checks || status=1; \
 	if [ -e build/eco_failed ]; then cat build/eco_failed; status=1; fi; \
 	exit $$status
 

@@ -245,6 +245,22 @@ otherwise.
      - 
      - stopped before or in routing (runs/eco_pin_access.rst)
      - 
+   * - eco13 (s2's routed database, 12 threads; commits 228f34c to bcf783b)
+     - ECO trials: legalization, pin access, global routes
+     - -0.71 nominal extraction, -0.04 after repair before routing
+     - 
+     - shift mode -0.19 to +0.05
+     - 
+     - 47 shorts on one net with stale global routes (runs/eco_pin_access.rst)
+     - 
+   * - s4 (clean checkout of commit 1bde4be in s2's build folder, ``NUM_CORES=12 make signoff``; stages to routing kept)
+     - ECO routed (0 markers) and rejected by its acceptance check, final stage on s2's routed database, fill, sign-off, own checks
+     - ECO: -1.31 before it, -0.25 after repair, -2.32 routed; sign-off func -1.31 (slow)
+     - ECO: -17.5 before, -77.8 routed
+     - -0.053 fast; shift -0.131
+     - 0
+     - see runs/signoff.csv
+     - 
 
 The records:
 
@@ -285,6 +301,8 @@ The records:
   beside its first stage, with placement pictures coloured by unit (e1).
 - ``clock_leaf_slew.rst``: clock-pin slew from the 1x buffer that ended each
   balance chain (e2).
+- ``fill_metal2_window.rst``: upright Metal2 fill bars in the narrow gaps
+  between vertical wires, and the emptiest Metal2 window.
 
 The r3 run, the latest routed one, has a core of 4,064.16 by 1,818.18 um
 (die 4,085 by 1,840 um) with 210 um channels, 51.36% utilization without

@@ -196,3 +196,53 @@ written once per corner with sign-off's unit (``flow/scripts/eco_spef.tcl``).
 Setting the cut resistances of the technology LEF (20 ohm, against 2 ohm
 in the database), as sign-off's extraction does, left the ECO's figure at
 -0.71 ns, so that difference is not the cause.
+
+The ECO on the release run's database (s4)
+------------------------------------------
+
+``make signoff`` of commit be20bcd (run s4, 12 threads) took the ECO
+through every session on s2's routed database for the first time. On
+sign-off's corner parasitics it read setup -1.31 ns (TNS -17.51 ns), the
+figure that sign-off read on s3. The repair (234 buffers, 429 cells
+resized) took it to -0.25 ns before legalization, left at
+``u_inverter.s1_mant_c[7]``. The legalization left no overlap, the plain
+global route gave every one of the 4,811 nets without wires a route, and the
+router ran without a pin-access stop and ended with no marker::
+
+    [INFO DRT-0199]   Number of violations = 24473.
+    ...
+    [INFO DRT-0199]   Number of violations = 0.
+
+The routed antenna repair then took 74 nets to 2 and 1 in two rounds (144
+diodes, 21 and 25 minutes of routing), with no router marker. On the
+extracted wires of the result, however, the ECO read worse figures than
+before it::
+
+    eco_antenna: routed database after the ECO
+    worst slack max -2.32
+    worst slack min -0.11
+    tns max -77.77
+
+The worst slews sit on the repair's own repeaters: ``wire60481``,
+``wire60482`` and ``wire60483`` are 1x buffers whose nets span 1.0 to 1.2 mm
+(half perimeter), and ``fanout60418`` drives nine pins over 1.5 mm, at up to
+4.3 ns. The repair timed every net that it changed without wire, because a
+changed net loses its extracted values (RSZ-0075), so it saw no load on
+them. A repair that estimates the changed nets from their placement, and a
+second round on the ECO's own extraction, are the next steps.
+
+The flow now keeps the ECO's database only if setup and hold on the
+extracted wires are no worse than before it (``flow/eco_accept.py``, run by
+``make layout``). On s4 it rejected the ECO, the final stage took s2's
+routed database, and ``make signoff`` fails at its end::
+
+    FAIL eco_accept: the ECO made the routed database worse (setup -2.32 ns after it, -1.31 ns before); its output is removed
+
+The check also passed a copy of the logs with the after-figures set to
+-0.20 and +0.02 ns, which it kept.
+
+Noticed: the decaps and fillers that the ECO puts back get new names
+(``eco_spacer_*``), so the routed antenna repair in its session counts no
+decap of the decap step and treats every decap beside a pin as a filler
+when it frees room for diodes (``0 um2 of decap from the decap step`` in
+its log). The own layout check counts decaps by cell, not by name.
