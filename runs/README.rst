@@ -259,8 +259,8 @@ otherwise.
      - ECO: -17.5 before, -77.8 routed
      - -0.053 fast; shift -0.131
      - 0
-     - see runs/signoff.csv
-     - 
+     - 0 (sign-off drc, filled GDS)
+     - 1,786,100 (sign-off)
 
 The records:
 
@@ -301,6 +301,7 @@ The records:
   beside its first stage, with placement pictures coloured by unit (e1).
 - ``clock_leaf_slew.rst``: clock-pin slew from the 1x buffer that ended each
   balance chain (e2).
+- ``handoff_s4.rst``: the hand-off views of run s4 and their checks.
 - ``fill_metal2_window.rst``: upright Metal2 fill bars in the narrow gaps
   between vertical wires, and the emptiest Metal2 window.
 

@@ -191,6 +191,44 @@ new data. The first Icarus run with zero delays failed on that alone:
      - 0x00000002
      - 0x00000000
 
+Run s4
+------
+
+The same runs on the final netlist of run s4 (commit 1bde4be, s2's routed
+database through the final stage), with sign-off's SPEF of s4, by
+``make -k scan-sim bist-sim bist-sim-sdf`` in s4's build folder. The
+project's checks of ``make signoff`` stopped at the first failing one (the
+clock spread and insertion of the layout targets) before these, so they
+were run by hand after it; ``make signoff`` now runs every own check.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Result line
+     - Time
+   * - planted fault against the wrong macro
+     - ``FAIL BIST_FAIL reads 0x00000080, expected 0x00000100`` (fails as it must)
+     -
+   * - stuck-at fault in ``g_lane[1].u_lane.u_fetch.u_odd_lo``, Icarus, unit delay
+     - ``PASS memory BIST, fault run, icarus, unit delay: BIST_FAIL 0x00000080, the planted macro alone``
+     - 145 s
+   * - clean, Icarus, unit delay
+     - ``PASS memory BIST, clean run, icarus, unit delay: every fail bit clear``
+     - 157 s
+   * - clean, Icarus, SDF slow corner
+     - ``PASS memory BIST, clean run, icarus, SDF slow: every fail bit clear``
+     - 383 s
+   * - clean, Icarus, SDF fast corner
+     - ``PASS memory BIST, clean run, icarus, SDF fast: every fail bit clear``
+     - 346 s
+   * - broken scan chain
+     - ``FAIL chain 0 is broken`` (fails as it must)
+     -
+   * - scan shift, Verilator, 8 chains of 1,464 to 1,465 flops
+     - ``PASS scan shift: 8 chains, 11715 flops shift both patterns``
+     - 318 s
+
 Not run
 -------
 
