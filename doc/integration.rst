@@ -7,34 +7,38 @@ estimates held in SRAM, a shared inverter serves the lanes, and an APB port
 loads the settings and runs memory BIST. The block is one flat hard macro in
 IHP SG13G2 with 15 SRAM macros, built with OpenROAD-flow-scripts. It runs on
 two asynchronous clocks, ``core_clk`` at 8.70 ns and ``apb_clk`` at 20 ns, from
-one 1.2 V supply. These notes tell you how to place, power, clock, reset, test
-and time the block in the chip. The function is given in the dace-dcf
-specification, and the ports and registers in the dace-dcf interface.
+one 1.2 V supply. The function is given in the dace-dcf specification, and the
+ports and registers in the dace-dcf interface. These notes give what the chip
+needs to place, power, clock, reset, test and time the block.
 
-The block is not signed off. The figures below come from runs pass4a and r3,
-as each says. r3, the newer, still shows routed setup and hold misses, slew
-and antenna misses and a DRC run that had not finished (README, "What is
-closed and what is open"). You can use these views to plan the chip's
-floorplan, grid and clock tree and to set up its checks, but not to tape out.
-Every figure below will be replaced by the signed-off run's figure. Note that
-the flow now builds a narrower die (3,952 by 1,840 um) than these runs
-(4,085 by 1,840 um), inside the same locked outline.
+The block is not signed off. The figures below come from run s4 (commit
+1bde4be), unless a figure names another run. The final database of run s4 is
+the routed database of run s2, because the ECO's routed result read worse than
+the database before it and was rejected. Sign-off of run s4 ended open on
+setup and hold, on slew and capacitance of the clock-gate and scan enable
+nets, and on one antenna net. The project's checks also record the core_clk
+spread and the insertion delay of both clocks over their targets, the timing
+with the metal fill extracted, and the rejected ECO (dace-dcf README, "What is
+closed and what is open", which gives their figures). You can use these views
+to plan the chip's floorplan, grid and clock tree and to set up its checks,
+but not to tape out. Each figure will be replaced by the signed-off run's.
 
 Outline and pins
 ----------------
 
-The block is a rectangle of 4,085 by 1,840 um with its origin at the lower-left
-corner. The core, 4,064.16 by 1,818.18 um, lies 10 to 11 um inside the die
-edge, and that margin holds only the pins and the supply taps. The three lanes
-are bands running west to east, lane 0 at the top. Samples enter on the west
-edge at their lane's height and results leave on the east edge at the same
-height. The APB and test pins sit near the west end of the north and south
-edges.
+On run s4 the block is a rectangle of 3,952 by 1,840 um with its origin at the
+lower-left corner. It lies inside the locked outline of 4,085 by 1,840 um
+(dace-dcf specification, "Floorplan"). The core, 3,931.20 by 1,818.18 um from
+(10.08, 11.34) um, lies 10.1 to 11.3 um inside the die edge, and that margin
+holds only the pins and the supply taps. The three lanes are bands running
+west to east, lane 0 at the top. Samples enter on the west edge at their
+lane's height and results leave on the east edge at the same height. The APB
+and test pins sit near the west end of the north and south edges.
 
 Signal pins are 0.30 by 0.60 um, the long side across the edge, on a 3.36 um
 pitch. They are on Metal3 on the west and east edges and on Metal2 on the north
 and south edges. The table gives the centre of each group along its edge, as
-the flow placed them on pass4a. Within a lane group the sample pins run from
+the flow placed them on run s4. Within a lane group the sample pins run from
 ``in_valid`` at the low end through ``in_flags``, ``in_bin`` and ``in_normal``
 to ``in_oblique``, and the result pins from ``out_valid`` through
 ``out_class``, ``out_bin`` and ``out_score`` to ``out_ratio``.
@@ -47,7 +51,7 @@ to ``in_oblique``, and the result pins from ``out_valid`` through
      - Count
      - Edge
      - Layer
-     - Centres, pass4a (um)
+     - Centres, run s4 (um)
    * - ``core_clk``
      - in
      - 1
@@ -145,140 +149,173 @@ The block has one supply pair, ``VDD`` and ``VSS``, at 1.2 V nominal. The SRAM
 array supply is joined to ``VDD`` inside the block. The grid has Metal1 rails,
 Metal5 straps over the macros, TopMetal1 straps running north-south and
 TopMetal2 straps running east-west at a 100 um pitch, all top-metal straps
-8 um wide. On pass4a the TopMetal1 straps are 97.26 um apart, because the flow
-rounds the pitch so that a strap lies under every tap.
+8 um wide. On run s4 the TopMetal1 straps of each net are 101.34 um apart, with
+the two nets interleaved, because the flow rounds the pitch so that a strap
+lies under every tap.
 
 Each rail has six taps on TopMetal2, three on the north edge and three on the
 south. The flow puts them near a sixth, a half and five sixths of the width
-(680.83, 2,042.50 and 3,404.17 um), each ``VDD`` tap on the TopMetal1 strap of
-its net nearest a quarter pitch west of that point and each ``VSS`` tap a
-quarter pitch east. A tap is 8 um wide and spans the margin from the die edge to
-the core, with a via array down to its TopMetal1 strap.
+(658.67, 1,976.00 and 3,293.33 um on run s4). Each ``VDD`` tap sits on the
+TopMetal1 strap of its net nearest a quarter pitch west of that point, and
+each ``VSS`` tap on the strap nearest a quarter pitch east. A tap is 8 um wide
+and spans the margin from the die edge to the core, with a via array down to
+its TopMetal1 strap.
 
 .. list-table::
    :header-rows: 1
 
    * - Rail
      - Place
-     - x, pass4a (um)
+     - x, run s4 (um)
      - y, north edge (um)
      - y, south edge (um)
    * - VDD
      - a sixth
-     - 648.52 to 656.52
+     - 625.33 to 633.33
      - 1,829.52 to 1,840.00
      - 0 to 11.34
    * - VDD
      - a half
-     - 2,010.16 to 2,018.16
+     - 1,942.75 to 1,950.75
      - 1,829.52 to 1,840.00
      - 0 to 11.34
    * - VDD
      - five sixths
-     - 3,371.80 to 3,379.80
+     - 3,260.17 to 3,268.17
      - 1,829.52 to 1,840.00
      - 0 to 11.34
    * - VSS
      - a sixth
-     - 697.15 to 705.15
+     - 676.00 to 684.00
      - 1,829.52 to 1,840.00
      - 0 to 11.34
    * - VSS
      - a half
-     - 2,058.79 to 2,066.79
+     - 1,993.42 to 2,001.42
      - 1,829.52 to 1,840.00
      - 0 to 11.34
    * - VSS
      - five sixths
-     - 3,420.43 to 3,428.43
+     - 3,310.84 to 3,318.84
      - 1,829.52 to 1,840.00
      - 0 to 11.34
 
 Connect the chip's grid to all twelve taps. The TopMetal1 straps also run out
 to the north and south edges, and the abstract lists their ends (8 by 1.64 um)
-as further ports of the rails, 42 on ``VDD`` and 41 on ``VSS`` on pass4a. The
-grid is designed to be fed through the TopMetal2 taps.
+as further shapes of the rails. On run s4 that is 39 straps and 78 ends on
+each rail. The grid is designed to be fed through the TopMetal2 taps, and
+sign-off's IR-drop analysis feeds it there alone.
 
 The static IR-drop requirement is 2% of the supply at 1.25 times the peak
 workload's power. Static drop scales with current, so this is 1.6% at the
-peak. On run pass4a the peak workload draws 122.1 mW (about 102 mA), and
-sign-off measured the drop inside the block at 0.93% on ``VDD`` and 0.71% on
-``VSS``. In a hierarchy the drops of the levels add, so the chip's grid, from
-its supply to the block's taps, must stay within the rest.
+peak. On run s4 the peak workload draws 108.2 mW at the typical corner (about
+90 mA), and sign-off measured the drop inside the block, with ideal supplies at
+the six TopMetal2 taps of each rail, at 0.65% on ``VDD`` and 0.63% on ``VSS``.
+In a hierarchy the drops of the levels add, so the chip's grid, from its
+supply to the block's taps, must stay within the rest.
 
 .. list-table::
    :header-rows: 1
 
    * - Rail
      - Limit at the peak
-     - Block, pass4a
+     - Block, run s4
      - Left for the chip's grid
    * - VDD
      - 1.6% (19.2 mV)
-     - 0.93% (11.2 mV)
-     - 0.67% (8.0 mV)
+     - 0.65% (7.80 mV)
+     - 0.95% (11.4 mV)
    * - VSS
      - 1.6% (19.2 mV)
-     - 0.71% (8.5 mV)
-     - 0.89% (10.7 mV)
+     - 0.63% (7.51 mV)
+     - 0.97% (11.7 mV)
 
-At 1.25 times the peak, the chip's share is 0.84% on ``VDD`` and 1.11% on
+At 1.25 times the peak, the chip's share is 1.19% on ``VDD`` and 1.22% on
 ``VSS``.
 
 Clocks
 ------
 
-Each clock port drives a buffer placed at its pin. The core clock runs on a
-planned trunk to 24 taps with a tree under each tap, and the APB clock has its
-own tree. The figures below are run r3's, read from the clock-tree arcs of its
-timing models (``make handoff`` on r3). r3's latest core register arrives
-3.36 ns after the port at the slow corner, over the specification's target of
-3.0 ns, so the final figures will come from the final run's models.
+``core_clk`` enters on the west edge on Metal3 (y 853.44 um) and ``apb_clk`` on
+the north edge on Metal2 (x 122.40 um). The ``core_clk`` pin drives a 16x
+buffer placed at the pin, and from it a planned trunk runs to 24 taps with a
+tree under each tap. The ``apb_clk`` pin drives four delay cells
+(``sg13g2_dlygate4sd3_1``) and then its port buffer and tree. The delay cells
+align the APB flops with the core tree for scan test. The models give the
+``core_clk`` pin 18 to 20 fF and the ``apb_clk`` pin 28 to 35 fF.
+
+The table gives each clock's insertion delay from the ``min_clock_tree_path``
+and ``max_clock_tree_path`` arcs of run s4's Liberty models, with sign-off's
+mean arrival at the registers of that clock.
 
 .. list-table::
    :header-rows: 1
 
    * - Clock
-     - Port
-     - Period
-     - Insertion, slow 1.08 V 125 C
-     - Insertion, fast 1.32 V -40 C
+     - Corner
+     - Insertion in the model, run s4
+     - Mean register arrival, sign-off, run s4
    * - core_clk
-     - west, Metal3
-     - 8.70 ns
-     - 2.51 to 3.28 ns
-     - 1.09 to 1.51 ns
+     - slow, 1.08 V 125 C
+     - 2.30 to 3.20 ns
+     - 2.90 ns
+   * - core_clk
+     - typical, 1.20 V 25 C
+     - no model
+     - 1.89 ns
+   * - core_clk
+     - fast, 1.32 V -40 C
+     - 1.02 to 1.46 ns
+     - 1.31 ns
    * - apb_clk
-     - north, Metal2
-     - 20 ns, asynchronous to core_clk
-     - 3.04 to 3.30 ns
-     - 1.31 to 1.39 ns
+     - slow, 1.08 V 125 C
+     - 2.93 to 3.39 ns
+     - 3.27 ns
+   * - apb_clk
+     - typical, 1.20 V 25 C
+     - no model
+     - 2.05 ns
+   * - apb_clk
+     - fast, 1.32 V -40 C
+     - 1.27 to 1.43 ns
+     - 1.39 ns
 
-Each range runs from the earliest to the latest register clock pin, over
-rising and falling edges. ``apb_clk`` includes the delay cells that align the
-APB flops with the core tree for scan test.
+Each range runs from the earliest to the latest clock pin in the block, over
+rising and falling edges. The low end of ``core_clk`` is set by the macros,
+which keep an early clock for their read paths. The arcs count from the pin
+with no driving cell. Sign-off times the block with the ``sg13g2_buf_2`` of its
+constraints driving the pin, and its arrivals lie about 0.09 ns later at the
+slow corner and 0.03 to 0.04 ns later at the fast corner than the arcs.
+
+The tree of run s4 does not yet meet the specification's targets. The latest
+``core_clk`` register is clocked 3.28 ns after the pin and the latest APB flop
+3.48 ns after it at the slow corner, against the specification's 3.0 ns, and
+the ``core_clk`` registers spread 0.71 ns at the slow corner against the
+specification's 0.5 ns (project's layout check, on sign-off's parasitics).
+The port registers pass sign-off's window. On run s4 they all lie within
+0.24 ns of their clock's mean at each corner, where 0.5 ns is allowed on
+``core_clk`` and 0.6 ns on ``apb_clk``.
 
 The chip's clock tree must meet the following:
 
 - Clocks must be propagated in the chip's timing. The Liberty models assume
   it, because their arcs count from the block's clock pins with the block's
-  own tree included.
+  tree included.
 - Treat each clock pin of the block as a sink whose internal delay is the
-  model's insertion (the ``min_clock_tree_path`` and ``max_clock_tree_path``
-  arcs), so that the chip's registers that exchange data with the block are
-  clocked near the block's registers. The port budgets below count from the
-  mean clock arrival at the block's registers, so any skew that the chip
-  leaves between its registers and the block's comes out of them.
+  model's insertion, so that the chip's registers that exchange data with the
+  block are clocked near the block's registers. The port budgets below count
+  from the mean register arrival in the table above, so any skew that the
+  chip leaves between its registers and that mean comes out of them.
 - In function the two clocks are asynchronous, and every crossing between them
   is synchronized inside the block. The chip needs no relation between them.
 - The block was timed with 0.26 ns of setup and 0.05 ns of hold uncertainty on
-  every clock, and with 5% on-chip variation on cell and net delays. Jitter
-  and the chip's own uncertainty must fit within these.
+  each clock, and with 5% on-chip variation on cell and net delays. Jitter
+  and the chip's uncertainty must fit within these.
 - In scan test one test clock at 40 ns drives both ports, and the block was
   timed with them as one clock. Route it to the two ports with matched delay.
 
 The port budgets are those the block was timed against, with an
-``sg13g2_buf_2`` driving every input and 20 fF on every output. The input and
+``sg13g2_buf_2`` driving each input and 20 fF on each output. The input and
 output delays are the chip's share of each path, counted from the mean clock
 arrival at the block's registers. The chip's side of a path must fit within
 the maximum and must not be faster than the minimum.
@@ -333,7 +370,7 @@ the lanes.
    :header-rows: 1
 
    * - Reset
-     - Pin
+     - Pin, run s4
      - Clears
      - Assertion
      - Release
@@ -359,12 +396,12 @@ Scan
 ----
 
 Every flop is scanned, in eight chains stitched by location with their heads
-and tails at the south-west. On pass4a each chain holds 1,464 or 1,465 flops,
-and the length of each single chain is not recorded. Where a chain passes from
-one clock's flops to the other's it has a lockup latch (``sg13g2_dllrq_1``)
-behind the last flop of the first clock, open while that clock is low. No
-chain ends on the first stage of a synchronizer, and the spare flops are in no
-chain.
+and tails at the south-west. Where a chain passes from one clock's flops to
+the other's it has a lockup latch (``sg13g2_dllrq_1``) behind the last flop of
+the first clock, open while that clock is low. No chain ends on the first
+stage of a synchronizer, and the spare flops are in no chain. The table gives
+each chain as the project's scan simulation traced it on run s4's final
+netlist, 11,715 flops in all.
 
 .. list-table::
    :header-rows: 1
@@ -372,39 +409,48 @@ chain.
    * - Chain
      - Scan in, x (um)
      - Scan out, x (um)
-     - Flops, pass4a
+     - Flops, run s4
+     - Lockup latches, run s4
    * - 0
      - ``test_scan_in[0]``, 238.56
      - ``test_scan_out[0]``, 241.92
-     - 1,464 or 1,465
+     - 1,465
+     - 0
    * - 1
      - ``test_scan_in[1]``, 245.28
      - ``test_scan_out[1]``, 248.64
-     - 1,464 or 1,465
+     - 1,465
+     - 0
    * - 2
      - ``test_scan_in[2]``, 252.00
      - ``test_scan_out[2]``, 255.36
-     - 1,464 or 1,465
+     - 1,465
+     - 2
    * - 3
      - ``test_scan_in[3]``, 258.72
      - ``test_scan_out[3]``, 262.08
-     - 1,464 or 1,465
+     - 1,464
+     - 2
    * - 4
      - ``test_scan_in[4]``, 265.44
      - ``test_scan_out[4]``, 268.80
-     - 1,464 or 1,465
+     - 1,464
+     - 0
    * - 5
      - ``test_scan_in[5]``, 272.16
      - ``test_scan_out[5]``, 275.52
-     - 1,464 or 1,465
+     - 1,464
+     - 0
    * - 6
      - ``test_scan_in[6]``, 278.88
      - ``test_scan_out[6]``, 282.24
-     - 1,464 or 1,465
+     - 1,464
+     - 0
    * - 7
      - ``test_scan_in[7]``, 285.60
      - ``test_scan_out[7]``, 288.96
-     - 1,464 or 1,465
+     - 1,464
+     - 0
 
 All test pins are on Metal2 on the south edge. For scan test you set
 ``test_mode`` to 1 for the whole test, drive one test clock at 25 MHz (40 ns)
@@ -413,17 +459,20 @@ and at 0 to capture. Capture is timed at the same 40 ns, not at speed. In
 function the chip must hold ``test_mode`` and ``test_scan_en`` at 0, since the
 functional timing assumes it.
 
-On pass4a's final netlist both test patterns shift through every chain in the
-project's scan simulation, which uses models without layout delays. The
-shift mode still has hold misses of up to 4.10 ns at the slow corner on scan
-data inputs between gated clock branches, so shift with routed delays is not
-yet shown.
+On run s4's final netlist both test patterns shift through every chain in the
+project's scan simulation, which uses models without layout delays. Shift
+with routed delays has not been simulated. Sign-off's shift mode, which times
+shift and capture together, still misses on run s4. Hold misses by up to
+0.118 ns at the slow corner, on the ``apb_rst_n`` input and on read data from
+the core into the APB interface, and by up to 0.053 ns at the fast corner,
+worst on macro write data. Removal misses by up to 0.131 ns on the APB reset
+synchronizer.
 
 Memory BIST
 -----------
 
 BIST runs March C- on all 15 macros in parallel, at speed on ``core_clk``
-through the macros' own BIST ports. You run it through the APB port as below.
+through the macros' BIST ports. You run it through the APB port as below.
 
 .. list-table::
    :header-rows: 1
@@ -482,20 +531,22 @@ starts, and the done bits clear when the next start is accepted.
      - ``u_thr`` (512x32)
      - 4, 9, 14
 
-On pass4a's and r3's final netlists BIST passes in simulation with unit
-delays, and a planted stuck-at bit sets TEST_STATUS to 0x0000000A and the
-BIST_FAIL bit of its own macro alone. With the routed delays of either corner
-it fails on pass4a, which the run record "Memory BIST on the final netlist"
-traces to hold misses inside the BIST controller, and passes on r3.
+On run s4's final netlist BIST passes in the project's simulation with unit
+delays and with the routed delays of the slow and fast corners (SDF from
+sign-off's parasitics). With unit delays a planted stuck-at bit sets
+TEST_STATUS to 0x0000000A and the BIST_FAIL bit of its macro alone. The
+typical corner and fault runs with routed delays were not simulated (run
+record "Memory BIST on the final netlist", section "Run s4").
 
 Routing over the block
 ----------------------
 
-The chip should not route over the block. The filled GDS has fill in every
-gap that the block's routing leaves, so the abstract obstructs Metal1 to Metal5
+The chip should not route over the block. The filled GDS has fill in the
+gaps that the block's routing leaves, so the abstract obstructs Metal1 to Metal5
 over the whole block. It obstructs TopMetal1 and TopMetal2 over the grid's
 straps and the fill between them. The gaps that remain on the top metals are
-narrow and not meant for the chip's wires.
+narrow and not meant for the chip's wires. On run s4 no signal net of the
+block is routed above Metal5.
 
 .. list-table::
    :header-rows: 1
@@ -514,18 +565,21 @@ narrow and not meant for the chip's wires.
      - connect the grid to the taps from outside the north and south edges
 
 Keep the chip's density fill out of the block's outline, since the block's GDS
-is filled already. The block's fill sits in its own holder cells
-(``FILL_FEOL`` and ``FILL_Metal1`` to ``FILL_TopMetal2``), so check that the
-chip uses no cells of these names.
+is filled already. The block's fill sits in holder cells (``FILL_FEOL`` and
+``FILL_Metal1`` to ``FILL_TopMetal2``), and on run s4 the fill shapes sit in
+cells below them whose names also begin with ``FILL_`` (``FILL_Activ_GatPoly``
+and ``FILL_Metal2_5000``, for example). Check that the chip uses no cell whose
+name begins with ``FILL_``.
 
 Views
 -----
 
 ``make handoff`` writes the views of the final database into
 ``build/handoff``. It reads the flow's final database and filled GDS and
-sign-off's parasitics (set ``RESULTS`` and ``SPEF_DIR`` to take another run's), and then
-checks the views against each other, each check first on a spoiled copy on
-which it must fail. None of the generated files is kept in the repository.
+sign-off's parasitics (set ``RESULTS`` and ``SPEF_DIR`` to take another run's),
+and then checks the views against each other, each check first on a spoiled
+copy on which it must fail. None of the generated files is kept in the
+repository.
 
 .. list-table::
    :header-rows: 1
@@ -555,40 +609,47 @@ which it must fail. None of the generated files is kept in the repository.
      - standalone constraints of each mode, with numbers only
      - STA of the block with the netlist and SPEF
 
-On pass4a and on r3 every check of ``make handoff`` passed.
+On run s4 all checks of ``make handoff`` passed (run record "Hand-off views
+of run s4"). The LEF and the GDS agree on the size, 3,952 by 1,840 um. The
+LEF, the GDS labels and the netlists agree on all 321 pins, with 101 on Metal2
+and 218 on Metal3 at the die edge, and both models agree with the netlist on
+319 signal and 2 supply pins.
 
 GDS
 ~~~
 
-Take the GDS as it is for assembly, DRC and LVS. Sign-off's checks on pass4a's
-filled GDS are not complete. Its DRC had finished 9 of its 10 deck parts
-without a marker when the run landed, and the back-end metal part was still
-running. Its LVS finds one short between two read-data nets of lane 0 near
-(1,836, 1,465) um, where two legal Via1 cuts 0.22 um apart are read as one
-contact by Magic's via rule (run record "LVS short of pass4a"). Expect it if your LVS
-extracts with that rule. The flow now keeps such cuts 0.23 um apart, and r3,
-routed with that rule, passes sign-off's LVS on every item.
+Take the GDS as it is for assembly, DRC and LVS. On run s4 sign-off's DRC found
+no marker on the filled GDS with the kit's main rules (590 KLayout rules) and
+its density deck. The kit's extra rules were left out, as sign-off does for a
+design of over 10,000 cells. Sign-off's LVS passed on all 11 items and compared
+410,288 instances, 110,741 nets and 321 ports, with the SRAM macros checked at
+their edges and not inside. Sign-off extracts with Magic, whose via rule
+reads two cuts of different nets 0.22 um apart as one contact, so the router
+keeps such cuts at least 0.23 um apart on Via1 to Via4 (run record "LVS short
+of pass4a: two legal Via1 cuts read as one contact").
 
 Abstract
 ~~~~~~~~
 
-The LEF gives the size, every pin on its layer and edge, and the obstructions
+The LEF gives the size, each pin on its layer and edge, and the obstructions
 above. Each input that reaches a cell carries the gate area behind it
-(``ANTENNAGATEAREA``), 168 inputs from 0.1092 to 1.4508 um2 on pass4a, and
-every one of the 141 outputs carries the diffusion area of its driver
-(``ANTENNADIFFAREA``), 0.7068 to 1.4136 um2. The ten inputs that reach no cell
-have no antenna area. Use these in the chip's antenna check of the nets that
-join the block.
+(``ANTENNAGATEAREA``), 168 inputs from 0.1092 to 1.4508 um2 on run s4. Two of
+them also carry the diffusion area of antenna diodes (``ANTENNADIFFAREA``),
+18.1386 um2 on ``test_mode`` and 2.0154 um2 on ``test_scan_in[3]``. Each of
+the 141 outputs carries the diffusion area of its driver, 0.7068 to
+2.8272 um2. The ten inputs that reach no cell have no antenna area. Use these
+in the chip's antenna check of the nets that join the block.
 
 Timing models
 ~~~~~~~~~~~~~
 
 Each Liberty model covers the functional mode. It was written in a session with
 its corner alone loaded, from the functional constraints with clocks
-propagated and without the ``set_driving_cell``, so that the chip's own drivers
-take its place. ``make handoff`` compares every setup, hold, clock-to-output
-and insertion value of each model with the block's own port timing on the
-netlist and SPEF, within 10 ps. The fast model pairs the standard cells'
+propagated and without the ``set_driving_cell``, so that the chip's drivers
+take its place. ``make handoff`` compares the setup, hold, clock-to-output
+and insertion values of each model with the block's port timing on the netlist
+and SPEF, within 10 ps. On run s4 the slow model is within 5.11 ps and the fast
+model within 6.40 ps. The fast model pairs the standard cells'
 ``fast_1p32V_m40C`` Liberty with the SRAM macros' ``fast_1p32V_m55C``. There is
 no model of the typical corner and none of the shift or BIST mode. For those,
 time the block with its netlist, SPEF and constraints.
@@ -598,10 +659,15 @@ Netlists and parasitics
 
 Use ``dace_dcf.v`` with the SPEF of the matching corner for STA and for
 equivalence against the RTL. It keeps the antenna diodes, because the SPEF
-names their pins. ``dace_dcf_pg.v`` has ``VDD`` and ``VSS`` as ports and every
-cell, decaps and diodes included, since they contain devices. Use it for the
-chip's LVS. The metal fill is added to the GDS only, so the SPEF does not
-include its capacitance.
+names their pins. ``dace_dcf_pg.v`` has ``VDD`` and ``VSS`` as ports and all
+cells, fillers, decaps and diodes included. Use it for the chip's LVS.
+
+The SPEF does not include the capacitance of the metal fill, because sign-off's
+extraction leaves the fill out. The project's fill timing check extracts the
+fill as grounded metal. On run s4 that takes setup at the slow corner from
+-1.31 to -1.52 ns, and hold reads +0.038 ns at the slow corner and -0.041 ns
+at the fast corner. Allow for the fill when you read the block's margins from
+the SPEF.
 
 Constraints
 ~~~~~~~~~~~
