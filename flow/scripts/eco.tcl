@@ -63,15 +63,33 @@ close $stream
 # estimate stopped the resizer (EST-0104), so they go first.
 #
 # Repair reads the extracted wires. The placement estimate saw -0.16 ns of setup on run r3's routed
-# database, where the extracted wires gave -2.28 ns, so it left the real misses alone. Nets that the repair
-# changes lose their extracted values and are timed without wire (RSZ-0075 on long ones). The wires are
+# database, where the extracted wires gave -2.28 ns, so it left the real misses alone. The wires are
 # extracted in a session of their own (eco_extract.tcl), because extraction in this one left
 # non-orthogonal segments at pins that stopped the router (DRT-1010).
+#
+# Nets that the repair changes lose their extracted values. On run s4 they were timed without wire, so the
+# repair put 1x repeaters on nets of 1 to 1.5 mm and the routed result read -2.32 ns. The placement
+# estimate is therefore made first, with the corner's capacitance scale, and the extraction read over it:
+# unchanged nets keep the extracted values and the resizer estimates each net that it changes.
 source $::env(DCF_FLOW_DIR)/scripts/decap_keep.tcl
 set spacers [::spacers_record $block]
 remove_fillers
 if {$::env(DCF_ECO_PARASITICS) eq "extracted"} {
   source $::env(DCF_FLOW_DIR)/scripts/eco_spef.tcl
+  set stream [open $::env(PLATFORM_DIR)/setRC.tcl]
+  set platform_rc [read $stream]
+  close $stream
+  foreach kind {signal clock} {
+    if {![regexp "set_wire_rc -$kind -resistance (\\S+) -capacitance (\\S+)" $platform_rc -> ohms farads]} {
+      utl::error FLW 954 "eco: no $kind wire values in the platform's setRC.tcl"
+    }
+    foreach corner $::env(CORNERS) {
+      set farads_corner [expr {$farads * [dict get $::eco_cap_scale $corner]}]
+      set_wire_rc -corner $corner -$kind -resistance $ohms -capacitance $farads_corner
+      puts "eco: $kind wires at $corner, $ohms kohm/um and $farads_corner pF/um for changed nets"
+    }
+  }
+  estimate_parasitics -placement
   ::eco_spef_read eco_before
   ::eco_report "extracted wires of the routed database"
 } else {
