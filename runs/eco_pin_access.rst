@@ -246,3 +246,60 @@ Noticed: the decaps and fillers that the ECO puts back get new names
 decap of the decap step and treats every decap beside a pin as a filler
 when it frees room for diodes (``0 um2 of decap from the decap step`` in
 its log). The own layout check counts decaps by cell, not by name.
+
+The ECO with the changed nets estimated (s5)
+--------------------------------------------
+
+The repair now makes the placement estimate first, with each corner's
+capacitance scale (1.12 slow, 0.88 fast) on the platform's wire values, and
+reads the ECO's extraction over it. Unchanged nets keep their extracted
+values, and the resizer estimates each net that it changes from its pins'
+places. A scratch session on s2's routed database showed the difference on
+the same ``repair_design``: without the estimate the new repeaters were 1x
+buffers whose nets read 0.00 pF of wire, with it they were 8x buffers on
+nets of 0.12 to 0.22 pF.
+
+``make signoff`` of commit df4dbec (run s5, 12 threads, the stages up to
+routing kept from s2) ran the ECO in 90 minutes. The repair inserted 299
+buffers, resized 428 cells and went on to setup -0.03 ns before
+legalization. The router ended with no marker, and the routed antenna
+repair took 86 nets to 1 and then 0 in two rounds (166 diodes). On the
+extracted wires of the result::
+
+    eco_accept: before the ECO {'worst slack max': -1.31, 'worst slack min': 0.05, 'tns max': -17.51}
+    eco_accept: after the ECO  {'worst slack max': -0.85, 'worst slack min': 0.04, 'tns max': -9.3}
+    eco_accept: the ECO is kept
+
+.. list-table::
+   :header-rows: 1
+
+   * - Sign-off figure
+     - s4 (no ECO)
+     - s5 (ECO kept)
+   * - Setup, func and mbist, slow
+     - -1.311 ns, 55 endpoints
+     - -0.849 ns, 35 endpoints
+   * - Hold, every mode and corner
+     - -0.053 ns fast, shift removal -0.131 ns
+     - met
+   * - Slew over its limit, func, slow
+     - 287 pins, worst 4.86 ns
+     - 8 macro input pins, worst 0.718 ns against 0.595 ns
+   * - Capacitance over its limit, func, slow
+     - 121 pins, worst 728 fF
+     - 72 macro output pins, worst 94.5 fF against 64 fF
+   * - Antenna nets
+     - 1
+     - 0
+
+The estimate still reads short of the routed wires: the repair saw -0.03 ns
+and the routed result -0.85 ns, on the APB read path into
+``u_regs.ack_rdata``. Its nets run 2 to 3 mm, and on the extracted wires
+its buffers drive 0.39 and 0.60 pF. The repair resized two of them
+(``place48487``, ``place46804``), and a resized cell's nets lose their
+extracted values too, so the repair timed those long nets by the placement
+estimate, which has no detours. The macro output pins over 64 fF
+(``A_DOUT``, the read data into its registers) were over in s4 too, behind
+the enable nets' larger misses. The repair mended 22 of the 93 and left
+71 (the ECO's log after repair). A second round on the ECO's own
+extraction, and buffers at the macro pins, are the next steps.
