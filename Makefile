@@ -7,7 +7,7 @@ RESULTS := build/flow/results/ihp-sg13g2/dace_dcf/base
 export NUM_CORES ?= 8
 
 .PHONY: ci model-test cases bench flow-ci macro-fanin synth place count-cells clean \
-        layout eco fill fill-timing layout-targets scan-sim xprop signoff-checks signoff
+        layout eco fill fill-timing layout-targets scan-sim xprop macro-fanin-final signoff-checks signoff
 
 # Checks of every landing
 ci: model-test bench xprop flow-ci macro-fanin
@@ -109,8 +109,11 @@ xprop:
 	@echo "ok   xprop_sim.py fails on the RTL with a register left without reset: $$(grep -m1 '^FAIL' build/xprop_bad.log)"
 	$(PYTHON) scripts/xprop_sim.py --out build/xprop_sim
 
-signoff-checks: xprop layout-targets scan-sim bist-sim bist-sim-sdf fill-timing
+# Macro-pin reset check on the final netlist, as a target of its own so that -k runs it after a failure
+macro-fanin-final:
 	$(PYTHON) scripts/check_macro_fanin.py $(FINAL).v
+
+signoff-checks: xprop layout-targets scan-sim bist-sim bist-sim-sdf fill-timing macro-fanin-final
 
 # Fill, run sign-off and every own check, then fail if any of them failed. The fill script writes its GDS
 # even when its estimate misses a density rule, so sign-off still runs on it.

@@ -261,6 +261,14 @@ otherwise.
      - 0
      - 0 (sign-off drc, filled GDS)
      - 1,786,100 (sign-off)
+   * - s5, release 1.0 (clean checkout of commit df4dbec in a copy of s2's build folder, ``NUM_CORES=12 make signoff``; stages to routing kept)
+     - ECO routed (0 markers, 0 antenna nets) and kept, final stage, fill, sign-off, own checks, ``make handoff``, ``signoff run --release``
+     - ECO: -1.31 before it, -0.03 after repair, -0.85 routed; sign-off func -0.849 (slow)
+     - ECO: -17.5 before, -9.3 routed; sign-off -9.30
+     - +0.033 (fast), every mode
+     - 0
+     - 0 (sign-off drc, filled GDS)
+     - 1,796,490 (sign-off)
 
 The records:
 
@@ -301,13 +309,13 @@ The records:
   beside its first stage, with placement pictures coloured by unit (e1).
 - ``clock_leaf_slew.rst``: clock-pin slew from the 1x buffer that ended each
   balance chain (e2).
-- ``handoff_s4.rst``: the hand-off views of run s4 and their checks.
+- ``handoff.rst``: the hand-off views of runs s4 and s5 and their checks.
+- ``release_s5.rst``: the release run (s5), its sign-off, the release
+  verdict and the own checks.
 - ``fill_metal2_window.rst``: upright Metal2 fill bars in the narrow gaps
   between vertical wires, and the emptiest Metal2 window.
 
-The r3 run, the latest routed one, has a core of 4,064.16 by 1,818.18 um
-(die 4,085 by 1,840 um) with 210 um channels, 51.36% utilization without
-fillers and decaps, eight scan chains of 1,464 to 1,465 flops (11,715 flops),
-2,482 shared tie cells and 204 spare clusters. Its final netlist shifts both
-patterns through every chain in the project's scan simulation. The flow now
-builds a core of 3,931.20 um (die 3,952 by 1,840 um).
+Run s5, the release run, has a core of 3,931.20 by 1,818.18 um (die 3,952
+by 1,840 um), 53.68% utilization without fillers and decaps, eight scan
+chains of 1,464 to 1,465 flops (11,715 flops) and every cell within
+129.2 um of a spare cluster.

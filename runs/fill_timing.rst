@@ -284,3 +284,24 @@ the same as those of s3's sign-off on the database without fill, line for
 line apart from the date, and so were its figures (setup -1.3112 ns, hold
 -0.131 ns). The extraction still leaves the fill out, and the row stays a
 tool row with the own figure beside it.
+
+Retry on run s5
+---------------
+
+Sign-off's parasitics group was run once more with signoff 1.6d
+(``signoff run --only parasitics`` from a configuration that differs from
+signoff/dace_dcf.toml only in ``files.odb``, set to s5's
+``6_final_filled.odb``). Sign-off copied that database (byte for byte the
+same file) and extracted it. Its three SPEF files equal those of s5's
+sign-off on the database without fill, apart from the date line. The row
+stays a tool row with the own figure beside it.
+
+The own check on s5's filled database (``make fill-timing``, run by ``make
+signoff``) reads setup -1.080 ns at the slow corner on 74 endpoints, against
+-0.849 ns on sign-off's extraction without the fill, and hold +0.080 ns slow
+and +0.034 ns fast::
+
+    RESULT grounded_fill slow setup wns -1.0803 tns -17.977 failing 74 total_cap_pf 1480.596
+    RESULT grounded_fill slow hold wns 0.0798 tns 0.000 failing 0 total_cap_pf 1480.596
+    RESULT grounded_fill fast setup wns 3.4541 tns 0.000 failing 0 total_cap_pf 1163.326
+    RESULT grounded_fill fast hold wns 0.0344 tns 0.000 failing 0 total_cap_pf 1163.326

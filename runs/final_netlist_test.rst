@@ -229,10 +229,49 @@ were run by hand after it; ``make signoff`` now runs every own check.
      - ``PASS scan shift: 8 chains, 11715 flops shift both patterns``
      - 318 s
 
+Run s5 (release 1.0)
+--------------------
+
+The same runs on the final netlist of run s5 (commit df4dbec, the ECO's
+routed database through the final stage), with sign-off's SPEF of s5, run by
+``make signoff`` itself. The macro-pin check on the final netlist did not
+run there, because make skips a recipe whose prerequisites failed (the
+layout targets and the fill timing); it was run by hand on the same netlist
+(``check_macro_fanin: 597 flops and 0 input ports feed macro pins``, pass),
+and is now a target of its own.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Result line
+     - Time
+   * - planted fault against the wrong macro
+     - ``FAIL BIST_FAIL reads 0x00000080, expected 0x00000100`` (fails as it must)
+     -
+   * - stuck-at-0 in ``g_lane[1].u_lane.u_fetch.u_odd_lo``, word 300, bit 17, Icarus, unit delay
+     - ``PASS memory BIST, fault run, icarus, unit delay: BIST_FAIL 0x00000080, the planted macro alone``
+     - 164 s
+   * - clean, Icarus, unit delay
+     - ``PASS memory BIST, clean run, icarus, unit delay: every fail bit clear``
+     - 134 s
+   * - clean, Icarus, SDF slow corner
+     - ``PASS memory BIST, clean run, icarus, SDF slow: every fail bit clear``
+     - 372 s
+   * - clean, Icarus, SDF fast corner
+     - ``PASS memory BIST, clean run, icarus, SDF fast: every fail bit clear``
+     - 378 s
+   * - broken scan chain
+     - ``FAIL chain 0 is broken`` (fails as it must)
+     -
+   * - scan shift, Verilator, 8 chains of 1,464 to 1,465 flops, 2 lockup latches in chains 2 and 3
+     - ``PASS scan shift: 8 chains, 11715 flops shift both patterns``
+     - 378 s
+
 Not run
 -------
 
-- Fault runs with the SDF. The clean runs already fail at both corners.
+- Fault runs with the SDF. The fault run uses unit delays only.
 - The typical corner, and timing checks in any run.
 - The scan shift with SDF. ``scripts/scan_shift_sim.py`` simulates with
   Verilator on models derived from Liberty, and Verilator takes no SDF.
