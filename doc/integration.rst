@@ -11,22 +11,24 @@ one 1.2 V supply. The function is given in the dace-dcf specification, and the
 ports and registers in the dace-dcf interface. These notes give what the chip
 needs to place, power, clock, reset, test and time the block.
 
-The block is not signed off. The figures below come from run s4 (commit
-1bde4be), unless a figure names another run. The final database of run s4 is
-the routed database of run s2, because the ECO's routed result read worse than
-the database before it and was rejected. Sign-off of run s4 ended open on
-setup and hold, on slew and capacitance of the clock-gate and scan enable
-nets, and on one antenna net. The project's checks also record the core_clk
-spread and the insertion delay of both clocks over their targets, the timing
-with the metal fill extracted, and the rejected ECO (dace-dcf README, "What is
-closed and what is open", which gives their figures). You can use these views
-to plan the chip's floorplan, grid and clock tree and to set up its checks,
-but not to tape out. Each figure will be replaced by the signed-off run's.
+The block is not signed off. The figures below come from run s5 (commit
+df4dbec), unless a figure names another run. Run s5 reused the stages up to
+routing of run s2, as run s4 did, and kept the ECO on the routed database, so
+its final database is the ECO's routed database. Sign-off of run s5 found
+setup missed by 0.849 ns at the slow corner on the APB read path, 72 SRAM data
+outputs over their 64 fF capacitance limit and 8 SRAM inputs over their
+0.595 ns slew limit. Hold is met in every mode and corner, and the antenna
+check found no violating net, although the verdict lists that check as failed
+because it was still recorded as open. The project's own checks also find the
+``core_clk`` spread, the insertion delay of both clocks and the setup with the
+metal fill extracted over their targets. You can use these views to plan the
+chip's floorplan, grid and clock tree and to set up its checks, but not to
+tape out. Each figure will be replaced by the signed-off run's.
 
 Outline and pins
 ----------------
 
-On run s4 the block is a rectangle of 3,952 by 1,840 um with its origin at the
+On run s5 the block is a rectangle of 3,952 by 1,840 um with its origin at the
 lower-left corner. It lies inside the locked outline of 4,085 by 1,840 um
 (dace-dcf specification, "Floorplan"). The core, 3,931.20 by 1,818.18 um from
 (10.08, 11.34) um, lies 10.1 to 11.3 um inside the die edge, and that margin
@@ -38,7 +40,7 @@ and test pins sit near the west end of the north and south edges.
 Signal pins are 0.30 by 0.60 um, the long side across the edge, on a 3.36 um
 pitch. They are on Metal3 on the west and east edges and on Metal2 on the north
 and south edges. The table gives the centre of each group along its edge, as
-the flow placed them on run s4. Within a lane group the sample pins run from
+the flow placed them on run s5. Within a lane group the sample pins run from
 ``in_valid`` at the low end through ``in_flags``, ``in_bin`` and ``in_normal``
 to ``in_oblique``, and the result pins from ``out_valid`` through
 ``out_class``, ``out_bin`` and ``out_score`` to ``out_ratio``.
@@ -51,7 +53,7 @@ to ``in_oblique``, and the result pins from ``out_valid`` through
      - Count
      - Edge
      - Layer
-     - Centres, run s4 (um)
+     - Centres, run s5 (um)
    * - ``core_clk``
      - in
      - 1
@@ -149,13 +151,13 @@ The block has one supply pair, ``VDD`` and ``VSS``, at 1.2 V nominal. The SRAM
 array supply is joined to ``VDD`` inside the block. The grid has Metal1 rails,
 Metal5 straps over the macros, TopMetal1 straps running north-south and
 TopMetal2 straps running east-west at a 100 um pitch, all top-metal straps
-8 um wide. On run s4 the TopMetal1 straps of each net are 101.34 um apart, with
+8 um wide. On run s5 the TopMetal1 straps of each net are 101.34 um apart, with
 the two nets interleaved, because the flow rounds the pitch so that a strap
 lies under every tap.
 
 Each rail has six taps on TopMetal2, three on the north edge and three on the
 south. The flow puts them near a sixth, a half and five sixths of the width
-(658.67, 1,976.00 and 3,293.33 um on run s4). Each ``VDD`` tap sits on the
+(658.67, 1,976.00 and 3,293.33 um on run s5). Each ``VDD`` tap sits on the
 TopMetal1 strap of its net nearest a quarter pitch west of that point, and
 each ``VSS`` tap on the strap nearest a quarter pitch east. A tap is 8 um wide
 and spans the margin from the die edge to the core, with a via array down to
@@ -166,7 +168,7 @@ its TopMetal1 strap.
 
    * - Rail
      - Place
-     - x, run s4 (um)
+     - x, run s5 (um)
      - y, north edge (um)
      - y, south edge (um)
    * - VDD
@@ -202,13 +204,13 @@ its TopMetal1 strap.
 
 Connect the chip's grid to all twelve taps. The TopMetal1 straps also run out
 to the north and south edges, and the abstract lists their ends (8 by 1.64 um)
-as further shapes of the rails. On run s4 that is 39 straps and 78 ends on
+as further shapes of the rails. On run s5 that is 39 straps and 78 ends on
 each rail. The grid is designed to be fed through the TopMetal2 taps, and
 sign-off's IR-drop analysis feeds it there alone.
 
 The static IR-drop requirement is 2% of the supply at 1.25 times the peak
 workload's power. Static drop scales with current, so this is 1.6% at the
-peak. On run s4 the peak workload draws 108.2 mW at the typical corner (about
+peak. On run s5 the peak workload draws 108.2 mW at the typical corner (about
 90 mA), and sign-off measured the drop inside the block, with ideal supplies at
 the six TopMetal2 taps of each rail, at 0.65% on ``VDD`` and 0.63% on ``VSS``.
 In a hierarchy the drops of the levels add, so the chip's grid, from its
@@ -219,7 +221,7 @@ supply to the block's taps, must stay within the rest.
 
    * - Rail
      - Limit at the peak
-     - Block, run s4
+     - Block, run s5
      - Left for the chip's grid
    * - VDD
      - 1.6% (19.2 mV)
@@ -245,7 +247,7 @@ align the APB flops with the core tree for scan test. The models give the
 ``core_clk`` pin 18 to 20 fF and the ``apb_clk`` pin 28 to 35 fF.
 
 The table gives each clock's insertion delay from the ``min_clock_tree_path``
-and ``max_clock_tree_path`` arcs of run s4's Liberty models, with sign-off's
+and ``max_clock_tree_path`` arcs of run s5's Liberty models, with sign-off's
 mean arrival at the registers of that clock.
 
 .. list-table::
@@ -253,20 +255,20 @@ mean arrival at the registers of that clock.
 
    * - Clock
      - Corner
-     - Insertion in the model, run s4
-     - Mean register arrival, sign-off, run s4
+     - Insertion in the model, run s5
+     - Mean register arrival, sign-off, run s5
    * - core_clk
      - slow, 1.08 V 125 C
-     - 2.30 to 3.20 ns
-     - 2.90 ns
+     - 2.37 to 3.24 ns
+     - 2.96 ns
    * - core_clk
      - typical, 1.20 V 25 C
      - no model
-     - 1.89 ns
+     - 1.93 ns
    * - core_clk
      - fast, 1.32 V -40 C
-     - 1.02 to 1.46 ns
-     - 1.31 ns
+     - 1.06 to 1.48 ns
+     - 1.34 ns
    * - apb_clk
      - slow, 1.08 V 125 C
      - 2.93 to 3.39 ns
@@ -287,13 +289,13 @@ with no driving cell. Sign-off times the block with the ``sg13g2_buf_2`` of its
 constraints driving the pin, and its arrivals lie about 0.09 ns later at the
 slow corner and 0.03 to 0.04 ns later at the fast corner than the arcs.
 
-The tree of run s4 does not yet meet the specification's targets. The latest
-``core_clk`` register is clocked 3.28 ns after the pin and the latest APB flop
+The tree of run s5 does not yet meet the specification's targets. The latest
+``core_clk`` register is clocked 3.33 ns after the pin and the latest APB flop
 3.48 ns after it at the slow corner, against the specification's 3.0 ns, and
-the ``core_clk`` registers spread 0.71 ns at the slow corner against the
+the ``core_clk`` registers spread 0.70 ns at the slow corner against the
 specification's 0.5 ns (project's layout check, on sign-off's parasitics).
-The port registers pass sign-off's window. On run s4 they all lie within
-0.24 ns of their clock's mean at each corner, where 0.5 ns is allowed on
+The port registers pass sign-off's window. On run s5 they all lie within
+0.25 ns of their clock's mean at each corner, where 0.5 ns is allowed on
 ``core_clk`` and 0.6 ns on ``apb_clk``.
 
 The chip's clock tree must meet the following:
@@ -370,7 +372,7 @@ the lanes.
    :header-rows: 1
 
    * - Reset
-     - Pin, run s4
+     - Pin, run s5
      - Clears
      - Assertion
      - Release
@@ -400,7 +402,7 @@ and tails at the south-west. Where a chain passes from one clock's flops to
 the other's it has a lockup latch (``sg13g2_dllrq_1``) behind the last flop of
 the first clock, open while that clock is low. No chain ends on the first
 stage of a synchronizer, and the spare flops are in no chain. The table gives
-each chain as the project's scan simulation traced it on run s4's final
+each chain as the project's scan simulation traced it on run s5's final
 netlist, 11,715 flops in all.
 
 .. list-table::
@@ -409,8 +411,8 @@ netlist, 11,715 flops in all.
    * - Chain
      - Scan in, x (um)
      - Scan out, x (um)
-     - Flops, run s4
-     - Lockup latches, run s4
+     - Flops, run s5
+     - Lockup latches, run s5
    * - 0
      - ``test_scan_in[0]``, 238.56
      - ``test_scan_out[0]``, 241.92
@@ -459,14 +461,13 @@ and at 0 to capture. Capture is timed at the same 40 ns, not at speed. In
 function the chip must hold ``test_mode`` and ``test_scan_en`` at 0, since the
 functional timing assumes it.
 
-On run s4's final netlist both test patterns shift through every chain in the
+On run s5's final netlist both test patterns shift through every chain in the
 project's scan simulation, which uses models without layout delays. Shift
 with routed delays has not been simulated. Sign-off's shift mode, which times
-shift and capture together, still misses on run s4. Hold misses by up to
-0.118 ns at the slow corner, on the ``apb_rst_n`` input and on read data from
-the core into the APB interface, and by up to 0.053 ns at the fast corner,
-worst on macro write data. Removal misses by up to 0.131 ns on the APB reset
-synchronizer.
+shift and capture together, is met at every corner on run s5. Its worst hold
+slack is +0.034 ns at the fast corner (``in_valid[0]`` into lane 0's input
+clock gate), and its worst removal slack is +0.21 ns, on ``apb_rst_n`` into
+the APB reset synchronizer.
 
 Memory BIST
 -----------
@@ -531,12 +532,11 @@ starts, and the done bits clear when the next start is accepted.
      - ``u_thr`` (512x32)
      - 4, 9, 14
 
-On run s4's final netlist BIST passes in the project's simulation with unit
+On run s5's final netlist BIST passes in the project's simulation with unit
 delays and with the routed delays of the slow and fast corners (SDF from
 sign-off's parasitics). With unit delays a planted stuck-at bit sets
 TEST_STATUS to 0x0000000A and the BIST_FAIL bit of its macro alone. The
-typical corner and fault runs with routed delays were not simulated (run
-record "Memory BIST on the final netlist", section "Run s4").
+typical corner and fault runs with routed delays were not simulated.
 
 Routing over the block
 ----------------------
@@ -545,7 +545,7 @@ The chip should not route over the block. The filled GDS has fill in the
 gaps that the block's routing leaves, so the abstract obstructs Metal1 to Metal5
 over the whole block. It obstructs TopMetal1 and TopMetal2 over the grid's
 straps and the fill between them. The gaps that remain on the top metals are
-narrow and not meant for the chip's wires. On run s4 no signal net of the
+narrow and not meant for the chip's wires. On run s5 no signal net of the
 block is routed above Metal5.
 
 .. list-table::
@@ -566,7 +566,7 @@ block is routed above Metal5.
 
 Keep the chip's density fill out of the block's outline, since the block's GDS
 is filled already. The block's fill sits in holder cells (``FILL_FEOL`` and
-``FILL_Metal1`` to ``FILL_TopMetal2``), and on run s4 the fill shapes sit in
+``FILL_Metal1`` to ``FILL_TopMetal2``), and on run s5 the fill shapes sit in
 cells below them whose names also begin with ``FILL_`` (``FILL_Activ_GatPoly``
 and ``FILL_Metal2_5000``, for example). Check that the chip uses no cell whose
 name begins with ``FILL_``.
@@ -609,20 +609,19 @@ repository.
      - standalone constraints of each mode, with numbers only
      - STA of the block with the netlist and SPEF
 
-On run s4 all checks of ``make handoff`` passed (run record "Hand-off views
-of run s4"). The LEF and the GDS agree on the size, 3,952 by 1,840 um. The
-LEF, the GDS labels and the netlists agree on all 321 pins, with 101 on Metal2
-and 218 on Metal3 at the die edge, and both models agree with the netlist on
-319 signal and 2 supply pins.
+On run s5 all checks of ``make handoff`` passed. The LEF and the GDS agree on
+the size, 3,952 by 1,840 um. The LEF, the GDS labels and the netlists agree on
+all 321 pins, with 101 on Metal2 and 218 on Metal3 at the die edge, and both
+models agree with the netlist on 319 signal and 2 supply pins.
 
 GDS
 ~~~
 
-Take the GDS as it is for assembly, DRC and LVS. On run s4 sign-off's DRC found
+Take the GDS as it is for assembly, DRC and LVS. On run s5 sign-off's DRC found
 no marker on the filled GDS with the kit's main rules (590 KLayout rules) and
 its density deck. The kit's extra rules were left out, as sign-off does for a
 design of over 10,000 cells. Sign-off's LVS passed on all 11 items and compared
-410,288 instances, 110,741 nets and 321 ports, with the SRAM macros checked at
+411,193 instances, 111,138 nets and 321 ports, with the SRAM macros checked at
 their edges and not inside. Sign-off extracts with Magic, whose via rule
 reads two cuts of different nets 0.22 um apart as one contact, so the router
 keeps such cuts at least 0.23 um apart on Via1 to Via4 (run record "LVS short
@@ -633,7 +632,7 @@ Abstract
 
 The LEF gives the size, each pin on its layer and edge, and the obstructions
 above. Each input that reaches a cell carries the gate area behind it
-(``ANTENNAGATEAREA``), 168 inputs from 0.1092 to 1.4508 um2 on run s4. Two of
+(``ANTENNAGATEAREA``), 168 inputs from 0.1092 to 1.4508 um2 on run s5. Two of
 them also carry the diffusion area of antenna diodes (``ANTENNADIFFAREA``),
 18.1386 um2 on ``test_mode`` and 2.0154 um2 on ``test_scan_in[3]``. Each of
 the 141 outputs carries the diffusion area of its driver, 0.7068 to
@@ -648,7 +647,7 @@ its corner alone loaded, from the functional constraints with clocks
 propagated and without the ``set_driving_cell``, so that the chip's drivers
 take its place. ``make handoff`` compares the setup, hold, clock-to-output
 and insertion values of each model with the block's port timing on the netlist
-and SPEF, within 10 ps. On run s4 the slow model is within 5.11 ps and the fast
+and SPEF, within 10 ps. On run s5 the slow model is within 5.17 ps and the fast
 model within 6.40 ps. The fast model pairs the standard cells'
 ``fast_1p32V_m40C`` Liberty with the SRAM macros' ``fast_1p32V_m55C``. There is
 no model of the typical corner and none of the shift or BIST mode. For those,
@@ -664,10 +663,10 @@ cells, fillers, decaps and diodes included. Use it for the chip's LVS.
 
 The SPEF does not include the capacitance of the metal fill, because sign-off's
 extraction leaves the fill out. The project's fill timing check extracts the
-fill as grounded metal. On run s4 that takes setup at the slow corner from
--1.31 to -1.52 ns, and hold reads +0.038 ns at the slow corner and -0.041 ns
-at the fast corner. Allow for the fill when you read the block's margins from
-the SPEF.
+fill as grounded metal. On run s5 that takes setup at the slow corner from
+-0.85 to -1.08 ns (74 endpoints), and hold reads +0.080 ns at the slow corner
+and +0.034 ns at the fast corner. Allow for the fill when you read the block's
+margins from the SPEF.
 
 Constraints
 ~~~~~~~~~~~
