@@ -17,11 +17,11 @@ routing of run s2, as run s4 did, and kept the ECO on the routed database, so
 its final database is the ECO's routed database. Sign-off of run s5 found
 setup missed by 0.849 ns at the slow corner on the APB read path, 72 SRAM data
 outputs over their 64 fF capacitance limit and 8 SRAM inputs over their
-0.595 ns slew limit. Hold is met in every mode and corner, and the antenna
-check found no violating net, although the verdict lists that check as failed
-because it was still recorded as open. The project's own checks also find the
-``core_clk`` spread, the insertion delay of both clocks and the setup with the
-metal fill extracted over their targets. You can use these views to plan the
+0.595 ns slew limit. Hold is met in every mode and corner, and no net breaks
+the antenna rule. The project's own checks also find the ``core_clk`` spread,
+the insertion delay of both clocks and the setup with the metal fill
+extracted over their targets (dace-dcf README, "What is closed and what is
+open"). You can use these views to plan the
 chip's floorplan, grid and clock tree and to set up its checks, but not to
 tape out. Each figure will be replaced by the signed-off run's.
 

@@ -301,5 +301,10 @@ extracted values too, so the repair timed those long nets by the placement
 estimate, which has no detours. The macro output pins over 64 fF
 (``A_DOUT``, the read data into its registers) were over in s4 too, behind
 the enable nets' larger misses. The repair mended 22 of the 93 and left
-71 (the ECO's log after repair). A second round on the ECO's own
-extraction, and buffers at the macro pins, are the next steps.
+71 (the ECO's log after repair). On s5's final database the read
+registers sit a median 95 um from their macro pins (Manhattan), 183 of the
+864 more than 200 um and the farthest 334 um (``odd_hi_q[19]`` of lane 2),
+because placement draws each one toward the logic that reads it. The
+architecture puts them at the pins. Holding the read registers beside their
+pins at placement, or buffers at the pins in the ECO, and a second ECO round
+on its own extraction, are the next steps.
