@@ -6,8 +6,10 @@ Release 1.0 of ``dace_dcf`` is the block as built by run s5. Run s5 is
 followed by ``make handoff`` in the same build folder. The stages up to
 detailed routing were taken from run s2, whose inputs had the same content
 (the flow keys each stage on its inputs, so they were not built again).
-The commits after df4dbec change records, documents and the list of open
-items only, so a checkout of the release commit builds the same database.
+The commits after df4dbec change records, documents, the list of open
+items and one make target (the macro-pin check on the final netlist, which
+now runs after an earlier check fails), so a checkout of the release commit
+builds the same database.
 
 The block is not signed off. ``signoff run signoff/dace_dcf.toml
 --release`` on run s5's database gives SIGNOFF FAIL: 28 groups pass, DRC,

@@ -48,8 +48,9 @@ core, read from its sign-off (runs/signoff.csv, written by `signoff run
 those of run s2 (`make signoff` of commit 009df41, stopped after routing),
 kept because their inputs had the same content, so the global and detailed
 routing figures are s2's. Bench, coverage and mutant figures are also CI's
-from a clean checkout of df4dbec. Later commits change records, documents and
-signoff/pending only.
+from a clean checkout of df4dbec. Later commits change records, documents,
+signoff/pending and one make target (the macro-pin check on the final
+netlist, now a target of its own so that it runs after an earlier failure).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -93,7 +94,7 @@ linked beside the clone; `signoff lock` in the same clone afterwards, and
 the release run, passed it.
 
 The release run, `signoff run signoff/dace_dcf.toml --release -j 8` on s5's
-build at commit da36f42 (records and signoff/pending only after df4dbec):
+build at commit da36f42 (records and signoff/pending changed after df4dbec):
 
     SIGNOFF FAIL dace_dcf (not signed off): 28 passed; failed: slack, electrical; not applicable: frozen, rebuilt, levels, faults
 
