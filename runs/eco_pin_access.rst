@@ -308,3 +308,24 @@ because placement draws each one toward the logic that reads it. The
 architecture puts them at the pins. Holding the read registers beside their
 pins at placement, or buffers at the pins in the ECO, and a second ECO round
 on its own extraction, are the next steps.
+
+A second repair round, tried on s5
+----------------------------------
+
+The ECO's repair session (``flow/scripts/eco.tcl`` as committed) was run once
+more in a scratch folder, with s5's ECO result (``6_1_fill.odb``) as its
+input database and the ECO's own extraction of it (``eco_after``) as its
+parasitics, 4 threads. It stops before legalization and routing, so its
+figures are the repair's own view::
+
+    eco: extracted wires of the routed database
+    worst slack max -0.85
+    eco: 99 new or resized cells, 241 changed nets, 300593 decaps and fillers to put back
+    eco: repair on the extracted wires, before legalization
+    worst slack max -0.05
+
+It left 70 of the 72 ``A_DOUT`` pins over their capacitance limit, so
+``repair_design`` does not buffer the macros' outputs there, and those need
+the read registers held at their pins, or buffers put at the pins by
+script. The first round's -0.03 ns became -0.85 ns once routed, so this
+round's -0.05 ns is no promise of the routed figure either.
