@@ -228,3 +228,7 @@ export DCF_ECO_HOLD_MARGIN_NS = 0.05
 
 # Sign-off limits clock edges at the registers to 150 ps at the typical corner, about 185 ps at the slow.
 export DCF_ECO_CLOCK_SLEW_NS = 0.16
+
+# Macro input pins allow 0.595 ns. The ECO's own buffers are routed after its repair, and their detours took
+# 8 address pins 0.07 to 0.12 ns over (run s5), so drivers of pins over 0.45 ns are upsized.
+export DCF_ECO_MACRO_SLEW_NS = 0.45

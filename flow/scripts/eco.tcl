@@ -128,6 +128,29 @@ dict for {name cell} $slow_drivers {
   puts "eco: clock driver $name upsized to $larger"
 }
 
+# Upsize the buffers that drive macro input pins with slow edges to 8x.
+set macro_drivers [dict create]
+foreach macro [get_cells -filter "ref_name=~RM_IHPSG13_*" *] {
+  foreach pin [get_pins -of_objects $macro -filter "direction==input"] {
+    if {[get_property $pin is_clock]} continue
+    if {[get_property $pin slew_max_rise] <= $::env(DCF_ECO_MACRO_SLEW_NS) &&
+        [get_property $pin slew_max_fall] <= $::env(DCF_ECO_MACRO_SLEW_NS)} continue
+    foreach driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction==output"] {
+      set cell [get_cells -of_objects $driver]
+      dict set macro_drivers [get_full_name $cell] $cell
+    }
+  }
+}
+dict for {name cell} $macro_drivers {
+  set size [lsearch $buffer_sizes [get_property $cell ref_name]]
+  if {$size < 0 || $size >= 3} {
+    puts "eco: macro pin driver $name ([get_property $cell ref_name]) left as it is"
+    continue
+  }
+  replace_cell $cell sg13g2_buf_8
+  puts "eco: macro pin driver $name upsized from [lindex $buffer_sizes $size] to sg13g2_buf_8"
+}
+
 # Record what the repair changed for the routing session (eco_route.tcl): the new and resized cells, the
 # nets whose pins changed, and the decaps and fillers to put back. The wires of changed nets no longer
 # match their pins and are destroyed here.

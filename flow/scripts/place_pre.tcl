@@ -53,3 +53,58 @@ set columns [expr {($index + $per_column - 1) / $per_column}]
 puts [format "place_pre: %d inverter entry cells held in %d columns from x %.1f um, y %.1f to %.1f um" \
   $index $columns [expr {double($x0) / $dbu}] [expr {double($y0) / $dbu}] \
   [expr {double($y0 + 2 * ($per_column - 1) * $row_height) / $dbu}]]
+
+# Macro read registers
+
+# Read data leaves a macro 6.4 to 6.6 ns after the clock at the slow corner and must go straight into a flop.
+# Left to the placer, the registers followed their loads into the channel, up to 334 um from their pins, and
+# 72 output pins drove more than their 64 fF limit (run s5). Each register is held beside its pin, in the
+# two rows next to the macro's keep-out, during global placement.
+set keepout [expr {round($::env(DCF_MACRO_KEEPOUT_UM) * $dbu)}]
+set held 0
+set skipped 0
+foreach macro [$block getInsts] {
+  if {![[$macro getMaster] isBlock]} {
+    continue
+  }
+  set box [$macro getBBox]
+  set pins_up [expr {[$macro getOrient] eq "MX"}]
+  set index 0
+  foreach iterm [$macro getITerms] {
+    if {![string match A_DOUT* [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    set register ""
+    foreach load [[$iterm getNet] getITerms] {
+      if {[$load isInputSignal] && [[$load getMTerm] getName] eq "D"} {
+        set register [$load getInst]
+      }
+    }
+    if {$register eq ""} {
+      incr skipped
+      continue
+    }
+
+    # Place it at the pin's x, alternating between the two rows
+    lassign [$iterm getAvgXY] found pin_x pin_y
+    set x [expr {$pin_x - [[$register getMaster] getWidth] / 2}]
+    set x [expr {[$core xMin] + (($x - [$core xMin]) / $site_width) * $site_width}]
+    set row [expr {$index % 2}]
+    if {$pins_up} {
+      set y [expr {[$box yMax] + $keepout + $row_height - 1}]
+      set y [expr {[$core yMin] + (($y - [$core yMin]) / $row_height + $row) * $row_height}]
+    } else {
+      set y [expr {[$box yMin] - $keepout - $row_height}]
+      set y [expr {[$core yMin] + (($y - [$core yMin]) / $row_height - $row) * $row_height}]
+    }
+    $register setOrient [expr {(($y - [$core yMin]) / $row_height) % 2 ? "MX" : "R0"}]
+    $register setLocation $x $y
+    $register setPlacementStatus FIRM
+    incr index
+    incr held
+  }
+}
+if {$held == 0 || $skipped > 0} {
+  utl::error FLW 2 "place_pre: $held macro read registers held, $skipped read data pins without a register"
+}
+puts "place_pre: $held macro read registers held beside their pins"
