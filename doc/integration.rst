@@ -681,4 +681,5 @@ on both clock ports with ``test_mode`` at 1. Use them to time the block alone.
 When you time the chip with the block's netlist and SPEF, carry the block's
 exceptions into the chip's constraints under the instance's path and the
 chip's clock names. These are the case analysis of each mode, the one-period
-bounds on the clock crossings and resets, and the hold exclusions on them.
+bounds on the clock crossings and resets, the 13.05 ns bound from the held APB
+request registers to core_clk, and the hold exclusions on them.

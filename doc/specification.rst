@@ -480,6 +480,20 @@ by a four-phase request and acknowledge handshake with two-flop synchronizers
 of the crossing have no reset, and each is held stable while the handshake
 signal that qualifies it is high, so they stay valid when one side resets.
 
+Every path between the two clocks is bounded to one core period (8.70 ns)
+without clock latency and has no hold check, except the held request. The
+held address, write data and direction load on the apb_clk edge that raises
+``req`` and stay unchanged while it is high. The core loads from them only in
+a cycle in which ``req_seen``, the second stage of its ``dcf_sync``, is high,
+so at the second core edge after the edge at which the first stage has taken
+``req`` high. At the earliest, ``req`` reaches the first stage just before
+that edge, so the held request has two core periods (17.40 ns) from its launch
+to its capture, less the clock skew within each domain (the spread target
+below, 0.5 ns each) and setup. Its paths to the core are bounded to one and a
+half core periods, 13.05 ns. The paths back (read data and response to the
+APB side) keep the one-period bound, although the APB side takes them only
+two apb_clk edges after its synchronizer sees ``ack``.
+
 Every clock gate is a ``dcf_clock_gate`` (sg13g2_slgcp_1) with its test enable on
 ``test_scan_en``.
 
@@ -701,6 +715,14 @@ placer put lane 0's registers beside its state macros, 1.4 mm west of the
 inverter's first stage, whose normalization logic then crossed the macro rows
 (run r3).
 
+Each macro's read data goes straight into a register, with no logic in
+front, because the data leave the macro 6.4 to 6.6 ns after the clock at the
+slow corner. These 864 read registers are held during global placement at
+their output pin's x, in the two rows next to the macro's keep-out, and then
+released to the legalizer. Left free, the placer pulled them toward their
+loads in the channel, up to 334 um from their pins, and 72 output pins drove
+more than their 64 fF limit (run s5).
+
 The 512x64 macro is 784.48 by 191.34 um and the 512x32 macro 416.64 by
 191.34 um, so the 15 macros take 2.04 mm2. The even row of a band is
 784.48 + 784.48 + 416.64 = 1,985.6 um long plus two 15 um gaps.
@@ -906,6 +928,10 @@ Budgets
      - 4.35 ns outside, about 4.0 ns inside from the output register
    * - APB
      - 9 ns each way at 20 ns
+   * - held APB request to the core
+     - 13.05 ns, one and a half core periods (see Clocks)
+   * - other crossings between the clocks
+     - 8.70 ns, one core period
    * - inverter request and result
      - one cycle of transport each way, up to 1.9 mm
    * - latency
