@@ -7,10 +7,10 @@ RESULTS := build/flow/results/ihp-sg13g2/dace_dcf/base
 export NUM_CORES ?= 8
 
 .PHONY: ci model-test cases bench flow-ci macro-fanin synth place count-cells clean \
-        layout eco fill fill-timing layout-targets scan-sim xprop macro-fanin-final signoff-checks signoff
+        layout eco fill fill-timing layout-targets scan-sim xprop macro-fanin-final signoff-checks signoff formal
 
 # Checks of every landing
-ci: model-test bench xprop flow-ci macro-fanin
+ci: model-test bench xprop formal flow-ci macro-fanin
 
 # Reference model
 model-test:
@@ -33,6 +33,24 @@ macro-fanin:
 	  echo "FAIL check_macro_fanin.py passed tests/cases/macro_fanin_bad.v"; exit 1; fi
 	@grep "^FAIL" build/macro_fanin_bad.log
 	$(PYTHON) scripts/check_macro_fanin.py $(RESULTS)/1_2_yosys.v
+
+# The core takes the held APB request only after req has been high for three core cycles, after showing
+# that the proof fails with a longer window, with req free to fall early, and with scan enable on
+SBY ?= sby
+FORMAL := build/formal
+FORMAL_FAILS := long_window free_request scan_enable
+formal:
+	@mkdir -p $(FORMAL)
+	@for task in $(FORMAL_FAILS); do \
+	  echo "run  held_request $$task, which must fail"; \
+	  $(SBY) -f --prefix $(FORMAL)/held_request formal/held_request.sby $$task > $(FORMAL)/$$task.log 2>&1; \
+	  if [ "$$(cut -d' ' -f1 $(FORMAL)/held_request_$$task/status 2>/dev/null)" != FAIL ]; then \
+	    echo "FAIL held_request $$task did not fail ($(FORMAL)/$$task.log)"; exit 1; fi; \
+	  echo "ok   held_request $$task failed as expected:$$(grep -m1 'failed assertion' $(FORMAL)/$$task.log | sed 's/.* at / /')"; \
+	done
+	$(SBY) -f --prefix $(FORMAL)/held_request formal/held_request.sby prove
+	@grep -q '^PASS' $(FORMAL)/held_request_prove/status || { echo "FAIL held_request prove did not pass"; exit 1; }
+	@echo "ok   held_request prove passed"
 
 synth:
 	flow/run.sh synth

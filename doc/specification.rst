@@ -494,6 +494,18 @@ half core periods, 13.05 ns. The paths back (read data and response to the
 APB side) keep the one-period bound, although the APB side takes them only
 two apb_clk edges after its synchronizer sees ``ack``.
 
+``make formal`` proves the cycle-level half of this argument on
+``dcf_regs``. Two copies get the same inputs, except held requests that may
+differ unless ``req`` has been high in the current cycle and the two before,
+and every output and register of the two copies stays equal. The proof
+assumes ``test_scan_en`` at 0 and ``req`` high for at least three core cycles
+once it rises, which ``dcf_apb`` gives because it drops ``req`` only after
+the synchronized ``ack`` or after three apb_clk cycles of core reset. It is
+first shown to fail with a four-cycle window, with ``req`` free to fall after
+one cycle, and with the scan enable on. An access that ``dcf_apb`` refuses
+during a core reset loads the held request without raising ``req``, which
+the core does not see, and is outside the proof.
+
 Every clock gate is a ``dcf_clock_gate`` (sg13g2_slgcp_1) with its test enable on
 ``test_scan_en``.
 

@@ -18,6 +18,9 @@ if {$scan_enable eq "NULL"} {
   $scan_enable_port connect $scan_enable
 }
 
+# Drop the held APB request bound, whose registers are replaced below.
+unset_path_exceptions -setup -to [get_clocks core_clk] -from [get_pins {u_apb.req_addr*/CLK u_apb.req_wdata*/CLK u_apb.req_write*/CLK}]
+
 # Replace each flop by a scan flop of the same name, and hang its scan enable on test_scan_en.
 # dbInst swapMaster refuses masters with more pins, so the new cell takes over the old one's nets.
 set swapped 0
@@ -45,6 +48,9 @@ foreach inst [$block getInsts] {
 }
 
 puts "scan: $swapped flops swapped for scan flops"
+
+# Bound the held APB request again on the new registers.
+source [file join $::env(DCF_SDC_DIR) dace_dcf_held_request.sdc]
 if {[llength $unmapped]} {
   utl::error FLW 901 "scan: no scan twin for [llength $unmapped] sequential cells: [lrange $unmapped 0 9]"
 }

@@ -67,8 +67,5 @@ set_max_delay 8.70 -ignore_clock_latency -from [get_clocks apb_clk] -to [get_clo
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks apb_clk]
 set_false_path -hold -from [get_clocks apb_clk] -to [get_clocks core_clk]
 
-# The held request leaves on the apb_clk edge that raises req, and the core takes it only at the second core
-# edge after the first dcf_sync stage has seen req high. It has two core periods less the clock skew within
-# each domain, so it is bounded to one and a half core periods.
-set held_request [get_pins {u_apb.req_addr*/CLK u_apb.req_wdata*/CLK u_apb.req_write*/CLK}]
-set_max_delay 13.05 -ignore_clock_latency -from $held_request -to [get_clocks core_clk]
+# held APB request
+source [file join [file dirname [info script]] dace_dcf_held_request.sdc]
