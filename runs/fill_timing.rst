@@ -305,3 +305,12 @@ and +0.034 ns fast::
     RESULT grounded_fill slow hold wns 0.0798 tns 0.000 failing 0 total_cap_pf 1480.596
     RESULT grounded_fill fast setup wns 3.4541 tns 0.000 failing 0 total_cap_pf 1163.326
     RESULT grounded_fill fast hold wns 0.0344 tns 0.000 failing 0 total_cap_pf 1163.326
+
+Retry during run s6
+-------------------
+
+With signoff still at 1.6d, the parasitics group was run once more on s5's
+``6_final_filled.odb`` (the same configuration as above), while run s6's
+sign-off extracted the same design without the fill. The three SPEF files of
+the two runs are the same, apart from the date line (4,626,767 lines each).
+The row stays a tool row.
