@@ -154,7 +154,8 @@ The test command, which CI runs on every landing:
     make ci
 
 It runs the reference model's tests, the sign-off tool's lock, design, bench,
-coverage and mutant checks, the four-state reset simulation, the flow through
+coverage and mutant checks, the four-state reset simulation, the formal proof
+of the held APB request's timing exception, the flow through
 detailed placement with its constraint, macro, supply and floorplan checks,
 the early sign-off checks on the placed database, and the macro-pin reset
 check on the synthesized netlist. It took 25 to 40 minutes at 8 threads on this machine, the longer with a layout run beside it.
@@ -165,6 +166,7 @@ check on the synthesized netlist. It took 25 to 40 minutes at 8 threads on this 
 | `make cases` | regenerates the vector files in tests/cases from the model |
 | `make bench` | `signoff run signoff/dace_dcf.toml --only lock,design,bench,mutants,coverage` |
 | `make xprop` | four-state reset simulation in Icarus, after a run that must fail |
+| `make formal` | proof (SymbiYosys) that the core reads the held APB request only after three cycles of its request, after three variants that must fail |
 | `make flow-ci` | the flow through placement and its checks (`flow/ci.sh`) |
 | `make place` | synthesis, floorplan and placement into build/flow |
 | `make layout` | the whole flow to the final database and GDS, the ECO included (when the ECO stops, or leaves setup or hold worse than before it, the final stage takes the routed database and `make signoff` fails at its end) |
