@@ -269,6 +269,14 @@ otherwise.
      - 0
      - 0 (sign-off drc, filled GDS)
      - 1,796,490 (sign-off)
+   * - s6 (clean checkout of commit af6cb00 in a copy of s5's build folder, ``NUM_CORES=12 make signoff``; every stage kept)
+     - fill, sign-off (SIGNOFF OPEN, slack and electrical on their pending rows), own checks
+     - sign-off func -0.849 (slow)
+     - sign-off -9.30
+     - +0.033 (fast), every mode
+     - 0
+     - 0 (sign-off drc, filled GDS)
+     - 1,796,490 (sign-off)
 
 The records:
 
@@ -312,6 +320,8 @@ The records:
 - ``handoff.rst``: the hand-off views of runs s4 and s5 and their checks.
 - ``release_s5.rst``: the release run (s5), its sign-off, the release
   verdict and the own checks.
+- ``signoff_s6.rst``: ``make signoff`` at one commit with every stage kept,
+  its SIGNOFF OPEN, the own checks and the two surviving mutants.
 - ``fill_metal2_window.rst``: upright Metal2 fill bars in the narrow gaps
   between vertical wires, and the emptiest Metal2 window.
 
