@@ -38,9 +38,10 @@ The mutant check passed its bars in s6 and in CI, with two survivors:
 Both only raise a macro's read enable in cycles that write it. The kit's
 macro model then writes through, so the read data take the written word, and
 no register takes read data in those cycles (the fetch registers load only
-after a fetch, the BIST collars only after a BIST read). No test at the ports
-was found that sees either change, so both stay listed as surviving mutants.
-Sign-off's own analysis of reads that no output uses did not settle them.
+after a fetch, the BIST collars only after a BIST read). Reading the RTL and
+the kit's model found no way for a test at the ports to see either change, so
+no test was added and both stay listed as surviving mutants. Sign-off's own
+analysis of reads that no output uses did not settle them.
 
 Own checks
 ----------
