@@ -24,74 +24,78 @@ block into the chip are in [doc/integration.rst](doc/integration.rst). The RTL
 is frozen: a change now needs a reason from a report, a review or a failing
 test.
 
-The design is not signed off. Release 1.0 is run s5: `NUM_CORES=12 make
-signoff` from a clean checkout of commit df4dbec, with the stages up to
-routing kept from run s2 (same inputs), and `make handoff` in the same build
-folder. Its ECO repaired the routed database on sign-off's parasitics, with
-the nets that it changed estimated, routed with no marker and no antenna
-left, and was kept: setup went from -1.31 to -0.85 ns and every hold miss
-was mended. Sign-off of s5 reads setup -0.849 ns at the slow corner on the
-APB read path into the core, and 72 macro output pins over their
-capacitance limit and 8 macro input pins over their slew limit; everything
-else passes, DRC, density and LVS on the filled GDS among it. The project's
-own checks fail on the core clock's spread and insertion delay and on the
-timing with the fill extracted. `signoff run --release` on s5's
-database gives SIGNOFF FAIL with 28 groups passed and slack and electrical
-failed, since a release allows no open item.
+The design is not signed off. The latest complete run is s6, `NUM_CORES=12
+make signoff` from a clean checkout of commit af6cb00 in a copy of run s5's
+build folder: every stage key matched, so the build is s5's (stages up to
+routing from run s2, the ECO and the final stage from s5), and s6 drew the
+fill, ran the complete sign-off and every own check. It gives
+
+    SIGNOFF OPEN dace_dcf (not signed off): 27 passed; open: slack, electrical; not applicable: frozen, rebuilt, levels, faults, record
+
+with setup -0.849 ns at the slow corner on the APB read path into the core,
+72 macro output pins over their capacitance limit and 8 macro input pins
+over their slew limit, each on its row in signoff/pending. Everything else
+passes, DRC, density and LVS on the filled GDS among it. The own checks fail
+on the core clock's spread and insertion delay and on the timing with the
+fill extracted, also on their rows. Release 1.0 is run s5, the same database
+(runs/release_s5.rst), and `signoff run --release` on it gives SIGNOFF FAIL
+with slack and electrical failed, since a release allows no open item.
+
+Run s7 (`make signoff` of commit 0433fb6, a full rebuild) carries three
+fixes aimed at those rows: the held APB request is bounded from the
+handshake (two core periods less skew, bounded to 13.05 ns, with a formal
+proof), the macro read registers are held beside their pins during global
+placement, and the ECO upsizes buffers that drive macro input pins with slow
+edges. It is in progress: see "What is closed and what is open".
 
 ## Targets and results
 
-Every figure comes from run s5 unless its row names another run: `NUM_CORES=12
-make signoff` from a clean checkout of commit df4dbec on the 3,931.20 um
+Every figure comes from run s6 unless its row names another run: `NUM_CORES=12
+make signoff` from a clean checkout of commit af6cb00 on the 3,931.20 um
 core, read from its sign-off (runs/signoff.csv, written by `signoff run
---record`), its own checks and its logs. s5's stages up to routing are
-those of run s2 (`make signoff` of commit 009df41, stopped after routing),
-kept because their inputs had the same content, so the global and detailed
-routing figures are s2's. Bench, coverage and mutant figures are also CI's
-from a clean checkout of df4dbec. Later commits change records, documents,
-signoff/pending and one make target (the macro-pin check on the final
-netlist, now a target of its own so that it runs after an earlier failure).
+--record`), its own checks and its logs. Its build is run s5's (`make
+signoff` of commit df4dbec), whose stages up to routing are run s2's (`make
+signoff` of commit 009df41), each kept because its inputs had the same
+content, so the routing figures are s2's and the ECO's s5's. Bench,
+coverage and mutant figures are also CI's. Later commits change the
+constraints, placement and ECO scripts for run s7, documents and records.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Throughput | 3 samples per cycle, 345 Msamples/s | 3.0 per cycle, 344.83 Msamples/s | bench `workload`, s5 and CI |
-| Latency | at most 16 cycles, the same for every sample | 16 minimum, 16 maximum | bench `workload`, s5 and CI |
-| Testbench | every run passes on the RTL | 14 of 14 items | sign-off `bench`, s5 |
-| Coverage | 90% of lines and branches | 99.2% of lines, 97.3% of branches | sign-off `coverage`, s5 |
-| Mutants | 26 of 30, and 14 of 20 in control logic | 29 of 30, 20 of 20 | sign-off `mutants`, s5 |
-| Size, structure, equivalence, RTL match, crossings | pass | pass | sign-off `size`, `structure`, `equiv`, `rtl`, `crossings`, s5 |
-| Gate simulation | every run passes on both netlists | 20 of 20 | sign-off `gatesim`, s5 |
-| Utilization | 53% plus or minus 1 point, final database | 53.68% (standard cells and macros over the core, without fillers and decaps) | own check and sign-off, s5 |
-| Scan | at least eight balanced chains, shift on the final netlist | 8 chains of 1,464 to 1,465 flops (11,715), both patterns shift through every chain on the final netlist, after a broken chain was shown to fail | `scripts/scan_shift_sim.py`, s5 |
-| Memory BIST on the final netlist | passes, a planted fault reported on its macro | passes on the routed netlist with unit delays and with the routed delays of the slow and fast corners (SDF); a planted stuck-at fault sets only its macro's bit, after a wrong expectation was shown to fail; the failing address is not reported (no address register) | `make bist-sim`, `make bist-sim-sdf`, s5 |
+| Throughput | 3 samples per cycle, 345 Msamples/s | 3.0 per cycle, 344.83 Msamples/s | bench `workload`, s6 and CI |
+| Latency | at most 16 cycles, the same for every sample | 16 minimum, 16 maximum | bench `workload`, s6 and CI |
+| Testbench | every run passes on the RTL | 14 of 14 items | sign-off `bench`, s6 |
+| Coverage | 90% of lines and branches | 99.2% of lines, 97.3% of branches | sign-off `coverage`, s6 |
+| Mutants | 26 of 30, and 14 of 20 in control logic | 29 of 30, 19 of 20; the two survivors only raise a macro's read enable in its write cycles (runs/signoff_s6.rst) | sign-off `mutants`, s6 and CI |
+| Size, structure, equivalence, RTL match, crossings | pass | pass | sign-off `size`, `structure`, `equiv`, `rtl`, `crossings`, s6 |
+| Gate simulation | every run passes on both netlists | 20 of 20 | sign-off `gatesim`, s6 |
+| Utilization | 53% plus or minus 1 point, final database | 53.68% (standard cells and macros over the core, without fillers and decaps) | own check and sign-off, s6 |
+| Scan | at least eight balanced chains, shift on the final netlist | 8 chains of 1,464 to 1,465 flops (11,715), both patterns shift through every chain on the final netlist, after a broken chain was shown to fail | `scripts/scan_shift_sim.py`, s6 |
+| Memory BIST on the final netlist | passes, a planted fault reported on its macro | passes on the routed netlist with unit delays and with the routed delays of the slow and fast corners (SDF); a planted stuck-at fault sets only its macro's bit, after a wrong expectation was shown to fail; the failing address is not reported (no address register) | `make bist-sim`, `make bist-sim-sdf`, s6 |
 | Global routing | no overflow | 0 overflow, 20.4% of resources | s2 |
 | Detailed routing | no marker | 0 markers after the first route and each antenna round (s2), and after the ECO's route and its two antenna rounds (s5) | s2, s5 |
-| Setup and hold, routed and extracted | not negative in every mode and corner | func and mbist setup -0.849 ns at the slow corner (35 endpoints, TNS -9.30 ns; APB read data from `u_apb.req_addr` into `u_regs.ack_rdata`, over nets of 2 to 3 mm); hold met in every mode and corner (worst +0.033 ns, fast) | sign-off `slack`, s5 |
-| Slew, capacitance, fanout | within Liberty and the SDC | 72 macro output pins over 64 fF at the slow corner (worst 94.5 fF, `A_DOUT` read data), 8 macro input pins over 0.595 ns slew (worst 0.718 ns, `A_ADDR`) | sign-off `electrical`, s5 |
-| Clocks | port registers within 0.5 ns of the mean; clock-pin slew 150 ps at typical | pass in every mode and corner (worst clock-pin slew 115.9 ps) | sign-off `clocks`, s5 |
-| Clock spread and insertion | 0.5 ns spread at each corner, 3.0 ns insertion | core_clk spread 0.696 ns slow (over), 0.349 ns fast; insertion 3.329 ns slow (mean 2.961 ns, over), 1.512 ns fast; apb_clk 3.484 ns slow with its scan delay (over), 1.475 ns fast | own check, s5 |
-| Decap | at least 4% of the cell area, in the channels and at the clock buffers | decap cells hold 160.9% of the cell area (the decap step's share and the decaps that fill the row gaps), a decap within 10 um of 99.6% of the clock buffers, and in every lane's channel | own check, s5 |
-| Spare cells | every cell within 150 um of a cluster | 129.2 um worst | own check, s5 |
-| TopMetal2 wide-line spacing (TM2.bR) | 5 um | 42 um closest, in the database and in the filled GDS | own check, s5 |
-| Macro pins fed only by flops without asynchronous reset | required | none with one, on the final netlist (run by hand on s5's netlist, since make skipped it after the earlier failures) | `scripts/check_macro_fanin.py`, s5 |
+| Setup and hold, routed and extracted | not negative in every mode and corner | func and mbist setup -0.849 ns at the slow corner (35 endpoints, TNS -9.30 ns; APB read data from `u_apb.req_addr` into `u_regs.ack_rdata`, over nets of 2 to 3 mm); hold met in every mode and corner (worst +0.033 ns, fast) | sign-off `slack`, s6 |
+| Slew, capacitance, fanout | within Liberty and the SDC | 72 macro output pins over 64 fF at the slow corner (worst 94.5 fF, `A_DOUT` read data), 8 macro input pins over 0.595 ns slew (worst 0.718 ns, `A_ADDR`) | sign-off `electrical`, s6 |
+| Clocks | port registers within 0.5 ns of the mean; clock-pin slew 150 ps at typical | pass in every mode and corner (worst clock-pin slew 115.9 ps) | sign-off `clocks`, s6 |
+| Clock spread and insertion | 0.5 ns spread at each corner, 3.0 ns insertion | core_clk spread 0.696 ns slow (over), 0.349 ns fast; insertion 3.329 ns slow (mean 2.961 ns, over), 1.512 ns fast; apb_clk 3.484 ns slow with its scan delay (over), 1.475 ns fast | own check, s6 |
+| Decap | at least 4% of the cell area, in the channels and at the clock buffers | decap cells hold 160.9% of the cell area (the decap step's share and the decaps that fill the row gaps), a decap within 10 um of 99.6% of the clock buffers, and in every lane's channel | own check, s6 |
+| Spare cells | every cell within 150 um of a cluster | 129.2 um worst | own check, s6 |
+| TopMetal2 wide-line spacing (TM2.bR) | 5 um | 42 um closest, in the database and in the filled GDS | own check, s6 |
+| Macro pins fed only by flops without asynchronous reset | required | none with one, on the final netlist | `scripts/check_macro_fanin.py`, s6 |
 | Hand-off views and their checks | every view agrees with the others; models within 10 ps of the block's timing | every check passes: LEF, GDS, netlist and models agree (10 of 10 view checks), standalone SDC for each mode read back clean, slow and fast models within 6.4 ps of the block | `make handoff`, s5 |
-| Timing on the filled database | as above, with the fill | sign-off's extraction leaves the fill out (tried again with signoff 1.6d on s5); with the fill extracted as grounded metal (1,481 pF of net capacitance at the slow corner), setup -1.080 ns slow on 74 endpoints, hold +0.080 ns slow and +0.034 ns fast, fast setup met | `make fill-timing`, s5 |
-| Antennas | none | none | sign-off `antenna`, s5 |
-| LVS on the filled GDS | clean | clean, 11 of 11 items | sign-off `lvs`, s5 |
-| DRC and density on the filled GDS | clean | clean: the kit's main rules in tiles, front end, wells and back end, and its density deck, no marker (the extra rules left out, as at a release) | sign-off `drc`, s5 |
-| Grid | every supply pin on a connected supply net | pass | sign-off `grid`, s5 |
-| Placement | legal, with taps | pass | sign-off `placement`, s5 |
-| Power | on the peak workload, at the signed-off period | pass; 108.2 mW | sign-off `power`, s5 |
-| Routing and macros | no marker, open or short; macros in the die, on the grid, views agreeing | pass | sign-off `routing`, `macros`, s5 |
-| Static IR drop | 1.6% per rail at the peak workload | pass; 0.65% (7.80 mV) on VDD, 0.63% (7.51 mV) on VSS | sign-off `ir`, s5 |
+| Timing on the filled database | as above, with the fill | sign-off's extraction leaves the fill out (tried again with signoff 1.6d during s6); with the fill extracted as grounded metal (1,481 pF of net capacitance at the slow corner), setup -1.080 ns slow on 74 endpoints, hold +0.080 ns slow and +0.034 ns fast, fast setup met | `make fill-timing`, s6 |
+| Antennas | none | none | sign-off `antenna`, s6 |
+| LVS on the filled GDS | clean | clean, 11 of 11 items | sign-off `lvs`, s6 |
+| DRC and density on the filled GDS | clean | clean: the kit's main rules in tiles, front end, wells and back end, and its density deck, no marker (the extra rules left out, as at a release) | sign-off `drc`, s6 |
+| Grid | every supply pin on a connected supply net | pass | sign-off `grid`, s6 |
+| Placement | legal, with taps | pass | sign-off `placement`, s6 |
+| Power | on the peak workload, at the signed-off period | pass; 108.2 mW | sign-off `power`, s6 |
+| Routing and macros | no marker, open or short; macros in the die, on the grid, views agreeing | pass | sign-off `routing`, `macros`, s6 |
+| Static IR drop | 1.6% per rail at the peak workload | pass; 0.65% (7.80 mV) on VDD, 0.63% (7.51 mV) on VSS | sign-off `ir`, s6 |
 
-Sign-off of s5 (`make signoff`): SIGNOFF FAIL, with 25 groups passed, slack
-and electrical open, and `antenna` failed only because signoff/pending still
-held the antenna row of s4 while the antennas were clean (`nothing fails
-under the pending row dace_dcf:antenna: remove the row`). The row is now
-removed. Its `lock` read N/A, because the locked limits were not
-linked beside the clone; `signoff lock` in the same clone afterwards, and
-the release run, passed it.
+s5's own `make signoff` had printed SIGNOFF FAIL only because
+signoff/pending still held a row for the antennas, which were clean; s6
+repeats it at one commit without that row (runs/signoff_s6.rst).
 
 The release run, `signoff run signoff/dace_dcf.toml --release -j 8` on s5's
 build at commit da36f42 (records and signoff/pending changed after df4dbec):
@@ -113,7 +117,7 @@ constraints for each mode with their crossings listed, and a flow that runs
 from synthesis through scan, tie sharing, a planned clock trunk with split
 clock gates and balanced leaves, repair on the global routes, routing with
 antenna repair, decap and spare cells, and an ECO on the routed database, to
-a filled GDS and a database with the fill. On s5 the antennas, hold in every
+a filled GDS and a database with the fill. On s6 the antennas, hold in every
 mode and corner, DRC, density and LVS on the filled GDS, the clocks, IR
 drop, power, utilization, decap, spares and the TopMetal2 spacing pass, and
 the hand-off views and their checks pass.
@@ -121,23 +125,31 @@ the hand-off views and their checks pass.
 Open, each listed in signoff/pending with its figure and the attempts made:
 
 - Setup, -0.849 ns at the slow corner, on the APB read data into the core.
-  The constraints bound that crossing to one core period, while the
-  handshake holds the address for two core periods before `ack_rdata`
-  loads; a bound derived from the handshake, with a bench assertion, needs
-  a rebuild and is the next step. Lane 1's variance accumulator and the
-  inverter's first stage miss by 0.21 ns.
+  The constraints bounded that crossing to one core period, while the
+  handshake gives the held address two core periods before `ack_rdata`
+  loads. Commit 0433fb6 bounds it to 13.05 ns from the handshake, with a
+  formal proof (`make formal`); on s5's database and sign-off's parasitics
+  that path then has 3.50 ns of slack and the worst path is lane 1's
+  variance accumulator at -0.21 ns (own timing run, not sign-off). Run s7
+  rebuilds with it.
 - Macro pins: 72 read-data outputs over their 64 fF limit and 8 address
-  inputs over their 0.595 ns slew limit. The ECO's repair did not buffer
-  most of them; buffers at the macro pins, or the read registers moved
-  closer, are the next step.
+  inputs over their 0.595 ns slew limit. In s5 the read registers sat up to
+  334 um from their pins. Commit 0433fb6 holds them beside their pins during
+  global placement (at most 43 um in s7's placement) and has the ECO upsize
+  the buffers in front of macro input pins with slow edges; run s7 rebuilds
+  with both.
 - Clock spread and insertion (own check): core_clk registers spread
   0.696 ns and the latest is clocked 3.329 ns after the port at the slow
   corner, against 0.5 and 3.0 ns, and apb_clk's flops 3.484 ns with the
   scan delay.
 - Timing with the fill (own check), and sign-off's extraction, which leaves
-  the metal fill out (a tool limitation, tried again with signoff 1.6d).
+  the metal fill out (a tool limitation, tried again with signoff 1.6d
+  during s6).
 - Memory BIST has no failing-address register, so a BIST failure names its
   macro only.
+- Two surviving mutants, each a macro read enable stuck at 1, which only
+  reads in the macro's write cycles; no port test was found that sees them
+  (runs/signoff_s6.rst).
 
 ## Tools
 
