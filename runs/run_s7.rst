@@ -1,0 +1,105 @@
+Run s7: held request bound and read registers at the macro pins
+===============================================================
+
+Run s7 is ``NUM_CORES=12 make signoff`` from a clean checkout of commit
+0433fb6 in an empty build folder, a full rebuild. It carries three fixes
+aimed at the open rows of run s5, each from a report line of s5.
+
+Held APB request
+----------------
+
+s5's worst setup path was the APB read data into the core::
+
+    fail setup/func/slow_1p08V_125C: -0.84899 ns (at least 0), u_apb.req_addr[8]$_DFF_P_/Q to u_regs.ack_rdata[3]$_DFF_P_/D; 35 of 29440 endpoints miss
+
+The constraints bounded every path between the two clocks to one core
+period. The held address, write data and direction leave on the apb_clk edge
+that raises ``req``, and the core loads from them only at the second core
+edge after the first synchronizer stage has taken ``req`` high, so they have
+two core periods less the skew within each domain. The paths from the held
+request registers to core_clk are now bounded to 13.05 ns
+(flow/sdc/dace_dcf_held_request.sdc), with the derivation in the
+specification (Clocks). ``make formal`` proves the cycle-level half on
+``dcf_regs``: two copies whose held requests may differ unless ``req`` has
+been high for three cycles keep every output and register equal. It first
+fails with a four-cycle window, with ``req`` free to fall after one cycle and
+with the scan enable on, and runs in CI.
+
+The first build stopped at the floorplan::
+
+    [ERROR STA-0562] get_clocks -to is not a known keyword or flag.
+
+Scan insertion replaces every flop by a new instance, so the bound's pin
+list was empty when the floorplan wrote its SDC. Scan insertion now removes
+the bound before the swap and applies the file again to the new registers
+(flow/scripts/scan_replace.tcl). A form on the registers' output nets
+(``-through``) was tried first and crashed OpenSTA in
+``ExceptionThru::matches`` on s5's database, so it was not used.
+
+Timed with the new constraints on s5's final database and sign-off's slow
+parasitics (own timing run, not sign-off), the APB read path has +3.50 ns and
+the worst path is lane 1's variance accumulator::
+
+    u_regs.ack_rdata[3]$_DFF_P_/D (sg13g2_sdfrbpq_1)   12.63    9.13    3.50 (MET)
+    g_lane[1].u_lane.u_accum.var_n_q[15]$_DFF_P_/D (sg13g2_sdfrbpq_1)   10.92   11.13   -0.21 (VIOLATED)
+    tns max -1.37
+
+Macro read registers
+--------------------
+
+On s5's final database 72 macro output pins drove more than 64 fF, and the
+read registers lay up to 334 um from their pins (median 95 um, 183 of 864
+beyond 200 um), pulled toward their loads in the channel. The 864 read
+registers are now found from each macro's ``A_DOUT`` nets, placed at their
+pin's x in the two rows beside the macro's keep-out and held there during
+global placement, then released to the legalizer
+(flow/scripts/place_pre.tcl, place_global_post.tcl). In s7's placement the
+farthest read register is 43 um from its pin (median 24 um).
+
+Macro input pins
+----------------
+
+Eight macro input pins ended 0.07 to 0.12 ns over their 0.595 ns limit in s5,
+after the ECO's own buffers were routed with detours. The ECO now upsizes to
+8x every buffer that drives a macro input pin with more than 0.45 ns of slew
+on the extracted wires (``DCF_ECO_MACRO_SLEW_NS``). On s5's final database
+207 macro input pins were over 0.45 ns.
+
+Placement to global routing
+---------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - s2 (commit 009df41)
+     - s7 (commit 0433fb6)
+   * - core_clk register arrivals after the tree, placement parasitics
+     - 3.04 to 3.53 ns, median 3.185 ns
+     - 3.042 to 3.517 ns, median 3.165 ns
+   * - global routing, resources used
+     - 20.43%, no overflow
+     - 20.06%, no overflow
+   * - setup on the global routes, before and after repair
+     - -1.09 and -1.57 ns
+     - -1.02 and -0.78 ns
+   * - hold on the global routes after setup repair
+     - -0.15 ns
+     - -0.19 ns, repaired with 95 buffers
+
+Timed on s7's global-routing database with placement parasitics instead of
+the global routes (own timing run), setup is met, worst +0.05 ns on the
+inverter's divider stage (``u_inverter.s3_remainder``).
+
+Routing and ECO
+---------------
+
+Detailed routing ended with no marker after two antenna rounds (185 diodes,
+2 nets left over the ratio for the ECO's antenna step). The ECO read setup
+-0.36 ns (TNS -2.91 ns) and hold +0.03 ns on the routed database with
+sign-off's extraction, where s5 read -1.31 ns (TNS -17.5 ns). No macro
+output pin was over its capacitance limit there, and the address pins were
+still over their slew limit (worst 0.89 ns at lane 2's even_hi
+``A_ADDR[2]``). Its repair (892 new or resized cells, 68 macro pin drivers
+upsized to 8x, 45 left as they were because they are hold delay cells) read
+-0.07 ns before legalization, and its routing ended with no marker.
