@@ -277,6 +277,14 @@ otherwise.
      - 0
      - 0 (sign-off drc, filled GDS)
      - 1,796,490 (sign-off)
+   * - s7 (clean checkout of commit 0433fb6, empty build folder, ``NUM_CORES=12 make signoff``; full rebuild)
+     - ECO routed (0 markers, 1 antenna net) and kept, final stage; sign-off's slack, electrical and antenna groups on the final database; full sign-off and own checks not ended
+     - global routes -0.78 after repair; ECO: -0.36 before it, -0.07 after repair, -0.31 routed; sign-off func -0.311 (slow)
+     - ECO: -2.91 before, -3.17 routed; sign-off -3.17
+     - +0.004 (sign-off)
+     - 0
+     - 0 (ECO route)
+     - not read
 
 The records:
 
@@ -322,6 +330,9 @@ The records:
   verdict and the own checks.
 - ``signoff_s6.rst``: ``make signoff`` at one commit with every stage kept,
   its SIGNOFF OPEN, the own checks and the two surviving mutants.
+- ``run_s7.rst``: the held APB request bound, the read registers at the
+  macro pins and the ECO's macro pin drivers, from placement to sign-off's
+  slack, electrical and antenna groups.
 - ``fill_metal2_window.rst``: upright Metal2 fill bars in the narrow gaps
   between vertical wires, and the emptiest Metal2 window.
 

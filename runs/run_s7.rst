@@ -103,3 +103,70 @@ still over their slew limit (worst 0.89 ns at lane 2's even_hi
 ``A_ADDR[2]``). Its repair (892 new or resized cells, 68 macro pin drivers
 upsized to 8x, 45 left as they were because they are hold delay cells) read
 -0.07 ns before legalization, and its routing ended with no marker.
+Its antenna rounds then took the two nets over the ratio to one, with 206
+diodes, and its acceptance check kept it::
+
+    eco_accept: before the ECO {'worst slack max': -0.36, 'worst slack min': 0.03, 'tns max': -2.91}
+    eco_accept: after the ECO  {'worst slack max': -0.31, 'worst slack min': 0.0, 'tns max': -3.17}
+    eco_accept: the ECO is kept
+
+Sign-off on the final database
+------------------------------
+
+``make signoff`` of s7 went on to the fill and the full sign-off, which
+had not ended when this record was written. Sign-off's slack, electrical and
+antenna groups were run on the same final database beside it
+(``signoff run --only slack,electrical,antenna -j 4`` from the same checkout)::
+
+    FAIL  antenna      0 of 1 items passed, 90 s
+            fail nets: 1 nets break an antenna rule: net52289 on Metal3 at g_lane[1].u_lane.u_fetch.u_odd_hi.u_macro/A_DIN[27] (ratio 447.51, at most 200.00)
+    OPEN  electrical   16 of 28 items passed, 373 s
+            fail slew/func/slow_1p08V_125C: 11 pins over; worst _298481_/A_N 3.079 ns (at most 2.507), ANTENNA_20/A 3.079 ns (at most 2.507)
+            fail capacitance/func/slow_1p08V_125C: 1 pins over; worst place52972/X 472.7 fF (at most 300)
+    OPEN  slack        61 of 63 items passed, 375 s
+            fail setup/func/slow_1p08V_125C: -0.31109 ns (at least 0), u_inverter.s2_cc_aligned[0]$_DFF_P_/Q to u_inverter.s3_remainder[8]$_DFF_P_/D; 19 of 29293 endpoints miss, by 3.171 ns in all
+    figures: period_ns=8.7 setup_slack_ns=-0.31109 hold_slack_ns=0.003538
+
+.. list-table::
+   :header-rows: 1
+
+   * - Sign-off item
+     - s5 and s6
+     - s7
+   * - setup, slow corner, func and mbist
+     - -0.849 ns, 35 endpoints, TNS -9.30 ns (APB read path)
+     - -0.311 ns, 19 endpoints, TNS -3.17 ns (inverter divider stage)
+   * - hold, worst over modes and corners
+     - +0.033 ns
+     - +0.004 ns
+   * - macro output pins over 64 fF
+     - 72
+     - 0
+   * - macro input pins over 0.595 ns
+     - 8 (worst 0.718 ns, ``A_ADDR``)
+     - 8 (worst 0.723 ns, ``A_MEN``; 7 threshold ``A_DIN``)
+   * - other pins over Liberty's slew or capacitance limit
+     - 0
+     - 3 on one net (3.079 ns, 472.7 fF)
+   * - antenna nets
+     - 0
+     - 1
+
+The two fixes did what they were aimed at: the APB read path meets its
+bound, and no macro output pin is over its limit. What is left comes mostly
+from the ECO's routing, laid after its repair. The one net over its slew and
+capacitance limits runs from lane 0's state read data into lane 1's channel:
+its 1x buffer (place52972, from placement) drives 2,062 um of route for
+loads 477 um away, a route that the ECO laid, so no repair saw it. The eight
+macro input pins over 0.595 ns are driven by hold delay cells, which the
+ECO's upsizing leaves as they are, and by the buffer on lane 1's odd_hi
+``A_MEN``. The setup miss sits on the inverter's divider stage, which read
++0.05 ns on placement parasitics and -0.07 ns after the ECO's repair. The
+antenna net is the one that the ECO's second antenna round left over.
+
+Not run in this session: the rest of sign-off on s7 (DRC, LVS, IR and the
+other groups) and every own check (clock spread and insertion, fill timing,
+scan and BIST on the final netlist), which ``make signoff`` runs after the
+full sign-off. The next step is a repair pass on the ECO's own extraction
+after its antenna rounds, limited to the nets over their limits, before the
+final stage.
