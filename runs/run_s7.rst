@@ -157,10 +157,13 @@ bound, and no macro output pin is over its limit. What is left comes mostly
 from the ECO's routing, laid after its repair. The one net over its slew and
 capacitance limits runs from lane 0's state read data into lane 1's channel:
 its 1x buffer (place52972, from placement) drives 2,062 um of route for
-loads 477 um away, a route that the ECO laid, so no repair saw it. The eight
-macro input pins over 0.595 ns are driven by hold delay cells, which the
-ECO's upsizing leaves as they are, and by the buffer on lane 1's odd_hi
-``A_MEN``. The setup miss sits on the inverter's divider stage, which read
+loads 477 um away, a route that the ECO laid, so no repair saw it. Of the eight
+macro input pins over 0.595 ns, five threshold ``A_DIN`` pins are driven by
+hold delay cells, which the ECO's upsizing leaves as they are, two by the
+flops of the threshold write data (each drives both halves of the word, two
+pins about 250 um apart), and lane 1's odd_hi ``A_MEN`` by a 2x NAND over
+440 um to four loads. None of them is a buffer, so the ECO's upsizing did
+not reach them. The setup miss sits on the inverter's divider stage, which read
 +0.05 ns on placement parasitics and -0.07 ns after the ECO's repair. The
 antenna net is the one that the ECO's second antenna round left over.
 
