@@ -46,7 +46,13 @@ fixes aimed at those rows: the held APB request is bounded from the
 handshake (two core periods less skew, bounded to 13.05 ns, with a formal
 proof), the macro read registers are held beside their pins during global
 placement, and the ECO upsizes buffers that drive macro input pins with slow
-edges. It is in progress: see "What is closed and what is open".
+edges. It was rebuilt to the final database, and its full sign-off and own
+checks had not ended when these figures were taken. Sign-off's slack,
+electrical and antenna groups on its final database read setup -0.311 ns at
+the slow corner (was -0.849 ns), hold +0.004 ns, no macro output pin over its
+capacitance limit (was 72), 8 macro input pins still over their slew limit,
+one net that the ECO routed after its repair over its slew and capacitance
+limits, and one antenna net (runs/run_s7.rst).
 
 ## Targets and results
 
@@ -124,20 +130,21 @@ the hand-off views and their checks pass.
 
 Open, each listed in signoff/pending with its figure and the attempts made:
 
-- Setup, -0.849 ns at the slow corner, on the APB read data into the core.
-  The constraints bounded that crossing to one core period, while the
-  handshake gives the held address two core periods before `ack_rdata`
-  loads. Commit 0433fb6 bounds it to 13.05 ns from the handshake, with a
-  formal proof (`make formal`); on s5's database and sign-off's parasitics
-  that path then has 3.50 ns of slack and the worst path is lane 1's
-  variance accumulator at -0.21 ns (own timing run, not sign-off). Run s7
-  rebuilds with it.
-- Macro pins: 72 read-data outputs over their 64 fF limit and 8 address
-  inputs over their 0.595 ns slew limit. In s5 the read registers sat up to
-  334 um from their pins. Commit 0433fb6 holds them beside their pins during
-  global placement (at most 43 um in s7's placement) and has the ECO upsize
-  the buffers in front of macro input pins with slow edges; run s7 rebuilds
-  with both.
+- Setup: -0.849 ns in s6 on the APB read data into the core, which the
+  constraints bounded to one core period while the handshake gives the held
+  address two. Commit 0433fb6 bounds it to 13.05 ns from the handshake, with
+  a formal proof (`make formal`). In s7 that path meets it, and setup reads
+  -0.311 ns on the inverter's divider stage (19 endpoints), which read
+  +0.05 ns on placement parasitics and -0.07 ns after the ECO's repair: the
+  repair times the nets that it changes by the placement estimate.
+- Slew and capacitance: 72 macro output pins over 64 fF and 8 macro input
+  pins over 0.595 ns in s6. In s7 the read registers sit at most 43 um from
+  their pins and no output pin is over; 8 input pins still are (worst
+  0.723 ns), driven by hold delay cells, write data flops and a NAND that the
+  ECO's buffer upsizing does not reach, and one net that the ECO routed after
+  its repair runs 2,062 um from a 1x buffer (3.079 ns, 472.7 fF).
+- Antennas: none in s6; one net in s7 (Metal3, ratio 447.5 against 200),
+  left after the ECO's two antenna rounds.
 - Clock spread and insertion (own check): core_clk registers spread
   0.696 ns and the latest is clocked 3.329 ns after the port at the slow
   corner, against 0.5 and 3.0 ns, and apb_clk's flops 3.484 ns with the
