@@ -34,7 +34,8 @@ fill, ran the complete sign-off and every own check. It gives
 
 with setup -0.849 ns at the slow corner on the APB read path into the core,
 72 macro output pins over their capacitance limit and 8 macro input pins
-over their slew limit, each on its row in signoff/pending. Everything else
+over their slew limit, each on its row in signoff/pending at that commit
+(the rows now carry run s7's figures). Everything else
 passes, DRC, density and LVS on the filled GDS among it. The own checks fail
 on the core clock's spread and insertion delay and on the timing with the
 fill extracted, also on their rows. Release 1.0 is run s5, the same database
