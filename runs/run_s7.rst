@@ -167,6 +167,22 @@ not reach them. The setup miss sits on the inverter's divider stage, which read
 +0.05 ns on placement parasitics and -0.07 ns after the ECO's repair. The
 antenna net is the one that the ECO's second antenna round left over.
 
+The worst path, read again with sign-off's slow SPEF (own timing run), runs
+from ``u_inverter.s2_cc_aligned[0]`` through a chain of 19 1x buffers in
+series, all within 25 um of each other, which take 1.85 ns of the path::
+
+    0.225    5.247 v _152415_/Y (sg13g2_nand3_1)
+    0.188    5.436 v rebuffer59944/X (sg13g2_buf_1)
+    0.119    5.555 v rebuffer59943/X (sg13g2_buf_1)
+    ...
+    0.100    7.189 v rebuffer59912/X (sg13g2_buf_1)
+    0.102    7.291 v place46825/X (sg13g2_buf_1)
+
+The chain is not in the routed database before the ECO and is in the ECO's
+repaired database (``5_4_eco_repair.odb``), so the ECO's repair inserted it.
+A delay chain on a setup path points at the repair rather than at the
+wires. It was not traced further in this run.
+
 Not run in this session: the rest of sign-off on s7 (DRC, LVS, IR and the
 other groups) and every own check (clock spread and insertion, fill timing,
 scan and BIST on the final netlist), which ``make signoff`` runs after the
