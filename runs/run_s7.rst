@@ -180,6 +180,9 @@ series, all within 25 um of each other, which take 1.85 ns of the path::
 
 The chain is not in the routed database before the ECO and is in the ECO's
 repaired database (``5_4_eco_repair.odb``), so the ECO's repair inserted it.
+Of the 413 cells that the repair added, 47 carry the ``rebuffer`` names of
+the setup repair's buffering move, 41 of them 1x, the count that its log
+gives as inserted buffers (``Inserted 47``).
 A delay chain on a setup path points at the repair rather than at the
 wires. It was not traced further in this run.
 
