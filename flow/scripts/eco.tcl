@@ -104,7 +104,11 @@ set_max_fanout 8 [current_design]
 set repair_slew_ns 0.75
 set_max_transition $repair_slew_ns [current_design]
 repair_design_helper
-repair_timing_helper -setup -max_passes $::env(DCF_ECO_SETUP_PASSES)
+
+# Repair setup by sizing and pin swaps only. The buffering moves put chains of up to 19 1x buffers on one
+# spot, which the repair timed as near free and which cost 1.85 ns once legalized and routed (run s7).
+set setup_moves unbuffer,sizeup,swap
+repair_timing_helper -setup -max_passes $::env(DCF_ECO_SETUP_PASSES) -sequence $setup_moves
 repair_timing_helper -hold -hold_margin $::env(DCF_ECO_HOLD_MARGIN_NS)
 
 # Upsize the clock drivers whose registers see slow clock edges.
@@ -128,8 +132,10 @@ dict for {name cell} $slow_drivers {
   puts "eco: clock driver $name upsized to $larger"
 }
 
-# Upsize the buffers that drive macro input pins with slow edges to 8x.
+# Upsize the buffers that drive macro input pins with slow edges to 8x. Where the driver is not a buffer
+# (a hold delay cell, a flop or a gate, run s7), put a 4x buffer beside the pin to drive it alone.
 set macro_drivers [dict create]
+set macro_pins {}
 foreach macro [get_cells -filter "ref_name=~RM_IHPSG13_*" *] {
   foreach pin [get_pins -of_objects $macro -filter "direction==input"] {
     if {[get_property $pin is_clock]} continue
@@ -137,18 +143,45 @@ foreach macro [get_cells -filter "ref_name=~RM_IHPSG13_*" *] {
         [get_property $pin slew_max_fall] <= $::env(DCF_ECO_MACRO_SLEW_NS)} continue
     foreach driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction==output"] {
       set cell [get_cells -of_objects $driver]
-      dict set macro_drivers [get_full_name $cell] $cell
+      if {[lsearch $buffer_sizes [get_property $cell ref_name]] in {0 1 2}} {
+        dict set macro_drivers [get_full_name $cell] $cell
+      } else {
+        lappend macro_pins $pin
+      }
     }
   }
 }
 dict for {name cell} $macro_drivers {
-  set size [lsearch $buffer_sizes [get_property $cell ref_name]]
-  if {$size < 0 || $size >= 3} {
-    puts "eco: macro pin driver $name ([get_property $cell ref_name]) left as it is"
-    continue
-  }
+  set from [get_property $cell ref_name]
   replace_cell $cell sg13g2_buf_8
-  puts "eco: macro pin driver $name upsized from [lindex $buffer_sizes $size] to sg13g2_buf_8"
+  puts "eco: macro pin driver $name upsized from $from to sg13g2_buf_8"
+}
+
+# Start each new buffer in the row nearest its pin, outside the macro's halo; the legalization in
+# eco_route.tcl takes it from there.
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+foreach pin $macro_pins {
+  set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction==output"]
+  lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+  if {!$found} {
+    utl::error FLW 955 "eco: macro pin [get_full_name $pin] has no shape"
+  }
+  set best ""
+  foreach row [$block getRows] {
+    lassign [$row getOrigin] row_x row_y
+    set row_end [expr {$row_x + [$row getSiteCount] * [$row getSpacing]}]
+    set near_x [expr {min(max($x, $row_x), $row_end - 4 * [$row getSpacing])}]
+    set distance [expr {abs($row_y - $y) + abs($near_x - $x)}]
+    if {$best eq "" || $distance < [lindex $best 0]} {
+      set best [list $distance $near_x $row_y]
+    }
+  }
+  lassign $best distance buffer_x buffer_y
+  insert_buffer -buffer_cell sg13g2_buf_4 -load_pins [list [get_full_name $pin]] \
+    -location [list [expr {double($buffer_x) / $dbu}] [expr {double($buffer_y) / $dbu}]] \
+    -buffer_name macro_pin_buffer
+  set buffer [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction==output"]]
+  puts "eco: macro pin [get_full_name $pin] gets [get_full_name $buffer] (sg13g2_buf_4) after [get_full_name $driver]"
 }
 
 # Record what the repair changed for the routing session (eco_route.tcl): the new and resized cells, the

@@ -5,7 +5,12 @@ load_design 5_4_eco_routed.odb 5_route.sdc
 set_thread_count $::env(NUM_CORES)
 
 # Repair antennas on the routed wires as the routing stage does, in a session of its own so that the
-# placer sees every cell of the database. Its reports go beside the routing stage's.
+# placer sees every cell of the database. Its reports go beside the routing stage's. A third round is
+# allowed here, since two left one macro input net over its ratio (run s7); a round runs only while a net
+# is over.
+if {$::env(DCF_ANTENNA_ROUNDS) > 0} {
+  set ::env(DCF_ANTENNA_ROUNDS) 3
+}
 set route_reports $::env(REPORTS_DIR)
 set ::env(REPORTS_DIR) $route_reports/eco_antenna
 file mkdir $::env(REPORTS_DIR)
