@@ -956,7 +956,12 @@ The targets below are measured on the final database and the filled GDS.
 The final database is the routed database after the ECO, a stage after
 routing that repairs setup, hold and slew on the extracted wires, legalizes
 only the new and resized cells, and routes again only the nets that they
-touch. Run s3's ECO stopped in its legalization, so its final stage took run
+touch. Its setup repair sizes cells and swaps pins but inserts no buffer,
+because buffers that it inserted were timed without their routed wires. It
+upsizes to 8x every buffer that drives a macro input pin with an edge slower
+than 0.45 ns, and puts a 4x buffer beside each such pin that another kind of
+cell drives, so that the pin stays within the macro's 0.595 ns limit after
+routing. Run s3's ECO stopped in its legalization, so its final stage took run
 s2's routed database as it was, and run s3's figures below are those of that
 database. The layout target check did not complete on run s3, so its
 utilization comes from the final report's cell areas (see `Floorplan`_), and

@@ -52,7 +52,7 @@ STAGES = [
      ["flow/scripts/eco_extract.tcl", "flow/scripts/eco_shift.tcl", "flow/scripts/eco.tcl",
       "flow/scripts/eco_route.tcl", "flow/scripts/eco_antenna.tcl", "flow/scripts/eco_spef.tcl", "flow/scripts/route_post.tcl", "flow/scripts/decap_keep.tcl",
       "flow/scripts/reroute.tcl",
-      "flow/scripts/guides.tcl"]),
+      "flow/scripts/guides.tcl", "flow/spef_opens.py"]),
     ("finish", ("6_",), "6_final.gds", []),
 ]
 # Results without a stage prefix

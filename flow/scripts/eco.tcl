@@ -200,6 +200,7 @@ foreach inst [$block getInsts] {
 }
 set nets_after [::eco_net_shapes $block]
 set changed_nets 0
+set rerouted [dict create]
 dict for {name pins} $nets_after {
   if {[dict exists $nets_before $name] && [dict get $nets_before $name] eq $pins} continue
   set net [$block findNet $name]
@@ -207,6 +208,28 @@ dict for {name pins} $nets_after {
     odb::dbWire_destroy [$net getWire]
   }
   puts $changes [list net $name]
+  dict set rerouted $name 1
+  incr changed_nets
+}
+
+# Route again the nets whose extracted network leaves a pin unconnected, which sign-off's parasitics check
+# reports as open although their metal is connected.
+set opens [exec python3 $::env(DCF_FLOW_DIR)/spef_opens.py $::env(RESULTS_DIR)/eco_before.spef]
+foreach line [split [string trim $opens] "\n"] {
+  if {![regexp {^open (\S+)$} $line -> name]} {
+    puts "eco: $line"
+    continue
+  }
+  if {[dict exists $rerouted $name]} continue
+  set net [$block findNet $name]
+  if {$net eq "NULL"} {
+    utl::error FLW 956 "eco: net $name of the extraction is not in the database"
+  }
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+  puts $changes [list net $name]
+  puts "eco: $name is routed again, its extracted network leaves a pin unconnected"
   incr changed_nets
 }
 foreach spacer $spacers {

@@ -35,6 +35,14 @@ define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 source $::env(DCF_FLOW_DIR)/scripts/eco_spef.tcl
 ::eco_spef_write eco_after
+set opens [exec python3 $::env(DCF_FLOW_DIR)/spef_opens.py $::env(RESULTS_DIR)/eco_after.spef]
+foreach line [split [string trim $opens] "\n"] {
+  if {[regexp {^open (\S+)$} $line -> name]} {
+    puts "eco_antenna: the extracted network of $name leaves a pin unconnected"
+  } else {
+    puts "eco_antenna: $line"
+  }
+}
 ::eco_spef_read eco_after
 puts "eco_antenna: routed database after the ECO"
 report_worst_slack -max
