@@ -285,6 +285,14 @@ otherwise.
      - 0
      - 0 (ECO route)
      - not read
+   * - s8 (clean checkout of commit 5cc546e in a copy of s7's build folder, ``NUM_CORES=12 make signoff``; every stage kept)
+     - fill, 19 sign-off groups (parasitics failed on one net), own checks up to the memory BIST; sign-off stopped by the machine's memory
+     - sign-off func -0.311 (slow)
+     - sign-off -3.17
+     - +0.004 (sign-off)
+     - 0
+     - not run
+     - not read
 
 The records:
 
@@ -333,6 +341,8 @@ The records:
 - ``run_s7.rst``: the held APB request bound, the read registers at the
   macro pins and the ECO's macro pin drivers, from placement to sign-off's
   slack, electrical and antenna groups.
+- ``run_s8.rst``: ``make signoff`` on s7's database, stopped by memory, and
+  the tie net that the extraction split in two.
 - ``fill_metal2_window.rst``: upright Metal2 fill bars in the narrow gaps
   between vertical wires, and the emptiest Metal2 window.
 
