@@ -961,12 +961,8 @@ because buffers that it inserted were timed without their routed wires. It
 upsizes to 8x every buffer that drives a macro input pin with an edge slower
 than 0.45 ns, and puts a 4x buffer beside each such pin that another kind of
 cell drives, so that the pin stays within the macro's 0.595 ns limit after
-routing. Run s3's ECO stopped in its legalization, so its final stage took run
-s2's routed database as it was, and run s3's figures below are those of that
-database. The layout target check did not complete on run s3, so its
-utilization comes from the final report's cell areas (see `Floorplan`_), and
-the decap, spare and TopMetal2 figures come from the flow's own steps and the
-construction of the grid.
+routing. The figures below are run s9's, measured by the project's layout
+target check and by sign-off on its final database and filled GDS.
 
 .. list-table::
    :header-rows: 1
@@ -976,28 +972,28 @@ construction of the grid.
      - As built
    * - utilization (macros and standard cells, without fillers, decaps and taps, over the core)
      - 53% plus or minus one point
-     - 53.5% (run s3)
+     - 53.43% (run s9)
    * - core_clk and apb_clk register clock arrival spread, each corner
      - at most 0.5 ns
-     - core_clk 0.71 ns slow, 0.49 ns typical and 0.36 ns fast, apb_clk 0.40, 0.25 and 0.16 ns, func mode (run s3)
+     - core_clk 0.707 ns slow and 0.379 ns fast, apb_clk 0.348 and 0.129 ns, func mode (run s9)
    * - clock insertion delay at the slow corner
      - at most 3.0 ns
-     - core_clk 3.28 ns (mean 2.90 ns), apb_clk 3.48 ns (mean 3.27 ns), func mode (run s3)
+     - core_clk 3.476 ns (mean 3.080 ns), apb_clk 3.468 ns (mean 3.291 ns), func mode (run s9)
    * - decap cell area
      - at least 4% of the standard-cell area, in every lane's channel and beside the clock buffers
-     - 4.50% placed for the target, and a decap in each remaining row gap of four sites or more (run s2)
+     - 4.50% placed for the target, and a decap in each remaining row gap of four sites or more, 163.6% of the cell area in all, in every lane's channel and within 10 um of 99.2% of the clock buffers (run s9)
    * - distance from any standard cell to a spare cluster
      - at most 150 um
-     - 127.2 um from a cluster centre at placement (run s2)
+     - 127.1 um (run s9)
    * - TopMetal2 lines wider than 5 um that run side by side for over 50 um
      - at least 5 um apart
-     - 42 um, the gap between 8 um straps on a 50 um half pitch (run r3 measured 42 um)
+     - 42 um, the gap between 8 um straps on a 50 um half pitch, in the database and in the filled GDS (run s9)
    * - static IR drop per rail at the peak workload's power
      - under 1.6%, which is 2% at 1.25 times that power
-     - 0.65% on VDD and 0.63% on VSS at 108 mW (run s3)
+     - 0.64% on VDD and 0.61% on VSS at 105.8 mW (run s9)
 
-Run s3 misses two targets: the core_clk spread at the slow corner, by
-0.21 ns, and the insertion delay at the slow corner, by 0.28 ns on core_clk
-and 0.48 ns on apb_clk. The arrival spread and the insertion delay are
+Run s9 misses two targets: the core_clk spread at the slow corner, by
+0.21 ns, and the insertion delay at the slow corner, by 0.48 ns on core_clk
+and 0.47 ns on apb_clk. The arrival spread and the insertion delay are
 derived in the clock section. The insertion delay also bounds the part of
 the tree that on-chip variation derates without a common path to credit.

@@ -293,6 +293,14 @@ otherwise.
      - 0
      - not run
      - not read
+   * - s9 (clean checkout of commit 90b1292 in a copy of s7's build folder, ``NUM_CORES=12 make signoff``; stages to routing kept, ECO again)
+     - ECO routed (0 markers, 0 antenna nets) and kept, final stage, fill, sign-off (SIGNOFF FAIL on a stale pending row; slack and electrical open), own checks
+     - ECO: -0.36 before it, -0.14 after repair, -0.14 routed; sign-off func -0.144 (slow)
+     - ECO: -2.91 before, -1.09 routed; sign-off -1.09
+     - +0.015 (sign-off), every mode
+     - 0
+     - 0 (sign-off drc, filled GDS)
+     - 1,778,680 (sign-off)
 
 The records:
 
@@ -343,6 +351,9 @@ The records:
   slack, electrical and antenna groups.
 - ``run_s8.rst``: ``make signoff`` on s7's database, stopped by memory, and
   the tie net that the extraction split in two.
+- ``run_s9.rst``: the ECO's setup repair by sizing, buffers beside slow macro
+  input pins, a third antenna round and nets routed again when their
+  extraction is split, through sign-off and the own checks.
 - ``fill_metal2_window.rst``: upright Metal2 fill bars in the narrow gaps
   between vertical wires, and the emptiest Metal2 window.
 

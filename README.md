@@ -11,7 +11,7 @@ clock loads thresholds and settings and runs memory BIST over the 15 macros.
 
 ![layout](runs/layout.png)
 
-The final database of run s5 (see below): macros in blue, standard cells in
+The final database of run s9 (see below): macros in blue, standard cells in
 grey by density (fillers and decaps left out), three lane bands from top to
 bottom with samples entering on the west, the lanes' statistic and class
 logic and the inverter in the east column. The dots are the spare clusters.
@@ -24,85 +24,71 @@ block into the chip are in [doc/integration.rst](doc/integration.rst). The RTL
 is frozen: a change now needs a reason from a report, a review or a failing
 test.
 
-The design is not signed off. The latest complete run is s6, `NUM_CORES=12
-make signoff` from a clean checkout of commit af6cb00 in a copy of run s5's
-build folder: every stage key matched, so the build is s5's (stages up to
-routing from run s2, the ECO and the final stage from s5), and s6 drew the
-fill, ran the complete sign-off and every own check. It gives
+The design is not signed off. The latest complete run is s9,
+`NUM_CORES=12 make signoff` from a clean checkout of commit 90b1292 in a copy
+of run s7's build folder: the stages up to routing kept their keys and are
+s7's (a full rebuild at commit 0433fb6), and s9 ran the ECO again, the final
+stage, the fill, the complete sign-off and every own check. It gives
 
-    SIGNOFF OPEN dace_dcf (not signed off): 27 passed; open: slack, electrical; not applicable: frozen, rebuilt, levels, faults, record
+    SIGNOFF FAIL dace_dcf (not signed off): 26 passed; failed: antenna; open: slack, electrical; not applicable: frozen, rebuilt, levels, faults, record
 
-with setup -0.849 ns at the slow corner on the APB read path into the core,
-72 macro output pins over their capacitance limit and 8 macro input pins
-over their slew limit, each on its row in signoff/pending at that commit
-(the rows now carry run s7's figures). Everything else
-passes, DRC, density and LVS on the filled GDS among it. The own checks fail
-on the core clock's spread and insertion delay and on the timing with the
-fill extracted, also on their rows. Release 1.0 is run s5, the same database
-(runs/release_s5.rst), and `signoff run --release` on it gives SIGNOFF FAIL
-with slack and electrical failed, since a release allows no open item.
-
-Run s7 (`make signoff` of commit 0433fb6, a full rebuild) carries three
-fixes aimed at those rows: the held APB request is bounded from the
-handshake (two core periods less skew, bounded to 13.05 ns, with a formal
-proof), the macro read registers are held beside their pins during global
-placement, and the ECO upsizes buffers that drive macro input pins with slow
-edges. It was rebuilt to the final database, and its full sign-off and own
-checks had not ended when these figures were taken. Sign-off's slack,
-electrical and antenna groups on its final database read setup -0.311 ns at
-the slow corner (was -0.849 ns), hold +0.004 ns, no macro output pin over its
-capacitance limit (was 72), 8 macro input pins still over their slew limit,
-one net that the ECO routed after its repair over its slew and capacitance
-limits, and one antenna net (runs/run_s7.rst).
+The antenna group failed only on its pending row, which no longer had
+anything under it: s9 has no antenna violation, and the row is removed in
+the commits after 90b1292. Setup is -0.144 ns at the slow corner on 17
+endpoints and one net is over its capacitance and slew limits, each on its
+row in signoff/pending. Everything else passes, DRC, density, LVS, IR drop
+and the parasitics check on the filled design among it. The own checks fail
+on the core clock's spread, on both clocks' insertion delay and on the
+timing with the fill extracted, also on their rows. A `NUM_CORES=12 make signoff` at a commit
+after 90b1292 keeps every stage of s9 and is the next one-command verdict.
+Release 1.0 is run s5 (runs/release_s5.rst), and `signoff run --release` on
+it gives SIGNOFF FAIL with slack and electrical failed, since a release
+allows no open item.
 
 ## Targets and results
 
-Every figure comes from run s6 unless its row names another run: `NUM_CORES=12
-make signoff` from a clean checkout of commit af6cb00 on the 3,931.20 um
+Every figure comes from run s9 unless its row names another run: `NUM_CORES=12
+make signoff` from a clean checkout of commit 90b1292 on the 3,931.20 um
 core, read from its sign-off (runs/signoff.csv, written by `signoff run
---record`), its own checks and its logs. Its build is run s5's (`make
-signoff` of commit df4dbec), whose stages up to routing are run s2's (`make
-signoff` of commit 009df41), each kept because its inputs had the same
-content, so the routing figures are s2's and the ECO's s5's. Bench,
-coverage and mutant figures are also CI's. Later commits change the
-constraints, placement and ECO scripts for run s7, documents and records.
+--record`), its own checks and its logs. Its stages up to routing are run
+s7's (`make signoff` of commit 0433fb6, a full rebuild), kept because their
+inputs had the same content, so the global and detailed routing figures
+before the ECO are s7's. Bench, coverage and mutant figures are also CI's.
+Later commits change records, documents and signoff/pending only.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Throughput | 3 samples per cycle, 345 Msamples/s | 3.0 per cycle, 344.83 Msamples/s | bench `workload`, s6 and CI |
-| Latency | at most 16 cycles, the same for every sample | 16 minimum, 16 maximum | bench `workload`, s6 and CI |
-| Testbench | every run passes on the RTL | 14 of 14 items | sign-off `bench`, s6 |
-| Coverage | 90% of lines and branches | 99.2% of lines, 97.3% of branches | sign-off `coverage`, s6 |
-| Mutants | 26 of 30, and 14 of 20 in control logic | 29 of 30, 19 of 20; the two survivors only raise a macro's read enable in its write cycles (runs/signoff_s6.rst) | sign-off `mutants`, s6 and CI |
-| Size, structure, equivalence, RTL match, crossings | pass | pass | sign-off `size`, `structure`, `equiv`, `rtl`, `crossings`, s6 |
-| Gate simulation | every run passes on both netlists | 20 of 20 | sign-off `gatesim`, s6 |
-| Utilization | 53% plus or minus 1 point, final database | 53.68% (standard cells and macros over the core, without fillers and decaps) | own check and sign-off, s6 |
-| Scan | at least eight balanced chains, shift on the final netlist | 8 chains of 1,464 to 1,465 flops (11,715), both patterns shift through every chain on the final netlist, after a broken chain was shown to fail | `scripts/scan_shift_sim.py`, s6 |
-| Memory BIST on the final netlist | passes, a planted fault reported on its macro | passes on the routed netlist with unit delays and with the routed delays of the slow and fast corners (SDF); a planted stuck-at fault sets only its macro's bit, after a wrong expectation was shown to fail; the failing address is not reported (no address register) | `make bist-sim`, `make bist-sim-sdf`, s6 |
-| Global routing | no overflow | 0 overflow, 20.4% of resources | s2 |
-| Detailed routing | no marker | 0 markers after the first route and each antenna round (s2), and after the ECO's route and its two antenna rounds (s5) | s2, s5 |
-| Setup and hold, routed and extracted | not negative in every mode and corner | func and mbist setup -0.849 ns at the slow corner (35 endpoints, TNS -9.30 ns; APB read data from `u_apb.req_addr` into `u_regs.ack_rdata`, over nets of 2 to 3 mm); hold met in every mode and corner (worst +0.033 ns, fast) | sign-off `slack`, s6 |
-| Slew, capacitance, fanout | within Liberty and the SDC | 72 macro output pins over 64 fF at the slow corner (worst 94.5 fF, `A_DOUT` read data), 8 macro input pins over 0.595 ns slew (worst 0.718 ns, `A_ADDR`) | sign-off `electrical`, s6 |
-| Clocks | port registers within 0.5 ns of the mean; clock-pin slew 150 ps at typical | pass in every mode and corner (worst clock-pin slew 115.9 ps) | sign-off `clocks`, s6 |
-| Clock spread and insertion | 0.5 ns spread at each corner, 3.0 ns insertion | core_clk spread 0.696 ns slow (over), 0.349 ns fast; insertion 3.329 ns slow (mean 2.961 ns, over), 1.512 ns fast; apb_clk 3.484 ns slow with its scan delay (over), 1.475 ns fast | own check, s6 |
-| Decap | at least 4% of the cell area, in the channels and at the clock buffers | decap cells hold 160.9% of the cell area (the decap step's share and the decaps that fill the row gaps), a decap within 10 um of 99.6% of the clock buffers, and in every lane's channel | own check, s6 |
-| Spare cells | every cell within 150 um of a cluster | 129.2 um worst | own check, s6 |
-| TopMetal2 wide-line spacing (TM2.bR) | 5 um | 42 um closest, in the database and in the filled GDS | own check, s6 |
-| Macro pins fed only by flops without asynchronous reset | required | none with one, on the final netlist | `scripts/check_macro_fanin.py`, s6 |
+| Throughput | 3 samples per cycle, 345 Msamples/s | 3.0 per cycle, 344.83 Msamples/s | bench `workload`, s9 and CI |
+| Latency | at most 16 cycles, the same for every sample | 16 minimum, 16 maximum | bench `workload`, s9 and CI |
+| Testbench | every run passes on the RTL | 14 of 14 items | sign-off `bench`, s9 |
+| Coverage | 90% of lines and branches | 99.2% of lines, 97.3% of branches | sign-off `coverage`, s9 |
+| Mutants | 26 of 30, and 14 of 20 in control logic | 29 of 30, 20 of 20; the survivor (`u_mbist.bist_ren` stuck at 1) only raises the macros' read enable in their write cycles (runs/signoff_s6.rst) | sign-off `mutants`, s9 and CI |
+| Size, structure, equivalence, RTL match, crossings | pass | pass | sign-off `size`, `structure`, `equiv`, `rtl`, `crossings`, s9 |
+| Gate simulation | every run passes on both netlists | 20 of 20 | sign-off `gatesim`, s9 |
+| Utilization | 53% plus or minus 1 point, final database | 53.43% (standard cells and macros over the core, without fillers and decaps) | own check, s9 |
+| Scan | at least eight balanced chains, shift on the final netlist | 8 chains of 1,464 to 1,465 flops (11,715), both patterns shift through every chain on the final netlist, after a broken chain was shown to fail | `scripts/scan_shift_sim.py`, s9 |
+| Memory BIST on the final netlist | passes, a planted fault reported on its macro | passes on the routed netlist with unit delays and with the routed delays of the slow and fast corners (SDF); a planted stuck-at fault sets only its macro's bit, after a wrong expectation was shown to fail; the failing address is not reported (no address register) | `make bist-sim`, `make bist-sim-sdf`, s9 |
+| Global routing | no overflow | 0 overflow, 20.06% of resources | s7 |
+| Detailed routing | no marker | 0 markers after the first route and its antenna rounds (s7), and after the ECO's route and its two antenna rounds (s9) | s7, s9 |
+| Setup and hold, routed and extracted | not negative in every mode and corner | func and mbist setup -0.144 ns at the slow corner (17 endpoints, TNS -1.09 ns; lane 0's variance accumulator, where a context register drives 247 fF, then the inverter's divider stage); hold met in every mode and corner (worst +0.015 ns) | sign-off `slack`, s9 |
+| Slew, capacitance, fanout | within Liberty and the SDC | every macro pin within its limits; one net over them, lane 0's read data through a 1x buffer into lane 1's channel, routed by the ECO round the west end of the macro field (462.9 fF against 300 fF, 3.017 ns against 2.507 ns) | sign-off `electrical`, s9 |
+| Clocks | port registers within 0.5 ns of the mean; clock-pin slew 150 ps at typical | pass in every mode and corner (worst clock-pin slew 122.6 ps) | sign-off `clocks`, s9 |
+| Clock spread and insertion | 0.5 ns spread at each corner, 3.0 ns insertion | core_clk spread 0.707 ns slow (over), 0.379 ns fast; insertion 3.476 ns slow (mean 3.080 ns, over), 1.594 ns fast; apb_clk 3.468 ns slow with its scan delay (over), 1.455 ns fast | own check, s9 |
+| Decap | at least 4% of the cell area, in the channels and at the clock buffers | decap cells hold 163.6% of the cell area (the decap step's share and the decaps that fill the row gaps), a decap within 10 um of 99.2% of the clock buffers, and in every lane's channel | own check, s9 |
+| Spare cells | every cell within 150 um of a cluster | 127.1 um worst | own check, s9 |
+| TopMetal2 wide-line spacing (TM2.bR) | 5 um | 42 um closest, in the database and in the filled GDS | own check, s9 |
+| Macro pins fed only by flops without asynchronous reset | required | none with one, on the final netlist (597 flops feed macro pins) | `scripts/check_macro_fanin.py`, s9 |
 | Hand-off views and their checks | every view agrees with the others; models within 10 ps of the block's timing | every check passes: LEF, GDS, netlist and models agree (10 of 10 view checks), standalone SDC for each mode read back clean, slow and fast models within 6.4 ps of the block | `make handoff`, s5 |
-| Timing on the filled database | as above, with the fill | sign-off's extraction leaves the fill out (tried again with signoff 1.6d during s6); with the fill extracted as grounded metal (1,481 pF of net capacitance at the slow corner), setup -1.080 ns slow on 74 endpoints, hold +0.080 ns slow and +0.034 ns fast, fast setup met | `make fill-timing`, s6 |
-| Antennas | none | none | sign-off `antenna`, s6 |
-| LVS on the filled GDS | clean | clean, 11 of 11 items | sign-off `lvs`, s6 |
-| DRC and density on the filled GDS | clean | clean: the kit's main rules in tiles, front end, wells and back end, and its density deck, no marker (the extra rules left out, as at a release) | sign-off `drc`, s6 |
-| Grid | every supply pin on a connected supply net | pass | sign-off `grid`, s6 |
-| Placement | legal, with taps | pass | sign-off `placement`, s6 |
-| Power | on the peak workload, at the signed-off period | pass; 108.2 mW | sign-off `power`, s6 |
-| Routing and macros | no marker, open or short; macros in the die, on the grid, views agreeing | pass | sign-off `routing`, `macros`, s6 |
-| Static IR drop | 1.6% per rail at the peak workload | pass; 0.65% (7.80 mV) on VDD, 0.63% (7.51 mV) on VSS | sign-off `ir`, s6 |
-
-s5's own `make signoff` had printed SIGNOFF FAIL only because
-signoff/pending still held a row for the antennas, which were clean; s6
-repeats it at one commit without that row (runs/signoff_s6.rst).
+| Timing on the filled database | as above, with the fill | sign-off's extraction leaves the fill out (tried again with signoff 1.6d during s6); with the fill extracted as grounded metal (1,457 pF of net capacitance at the slow corner), setup -0.292 ns slow on 44 endpoints, hold +0.096 ns slow and +0.019 ns fast, fast setup met | `make fill-timing`, s9 |
+| Antennas | none | none | sign-off `antenna`, s9 (the group failed on its stale pending row only) |
+| LVS on the filled GDS | clean | clean, 11 of 11 items | sign-off `lvs`, s9 |
+| DRC and density on the filled GDS | clean | clean: the kit's main rules in tiles, front end, wells and back end, and its density deck, no marker (the extra rules left out, as at a release) | sign-off `drc`, s9 |
+| Parasitics | every loaded net extracted whole | pass (s8 found one net in two parts, routed again by the ECO in s9) | sign-off `parasitics`, s9 |
+| Grid | every supply pin on a connected supply net | pass | sign-off `grid`, s9 |
+| Placement | legal, with taps | pass | sign-off `placement`, s9 |
+| Power | on the peak workload, at the signed-off period | pass; 105.8 mW | sign-off `power`, s9 |
+| Routing and macros | no marker, open or short; macros in the die, on the grid, views agreeing | pass | sign-off `routing`, `macros`, s9 |
+| Static IR drop | 1.6% per rail at the peak workload | pass; 0.64% (7.64 mV) on VDD, 0.61% (7.26 mV) on VSS | sign-off `ir`, s9 |
 
 The release run, `signoff run signoff/dace_dcf.toml --release -j 8` on s5's
 build at commit da36f42 (records and signoff/pending changed after df4dbec):
@@ -124,40 +110,43 @@ constraints for each mode with their crossings listed, and a flow that runs
 from synthesis through scan, tie sharing, a planned clock trunk with split
 clock gates and balanced leaves, repair on the global routes, routing with
 antenna repair, decap and spare cells, and an ECO on the routed database, to
-a filled GDS and a database with the fill. On s6 the antennas, hold in every
-mode and corner, DRC, density and LVS on the filled GDS, the clocks, IR
-drop, power, utilization, decap, spares and the TopMetal2 spacing pass, and
-the hand-off views and their checks pass.
+a filled GDS and a database with the fill. On s9 the antennas, hold in every
+mode and corner, every macro pin's slew and capacitance, DRC, density and
+LVS on the filled GDS, the parasitics, the clocks, IR drop, power,
+utilization, decap, spares and the TopMetal2 spacing pass. The hand-off
+views and their checks passed on s5 and were not built again for s9.
 
 Open, each listed in signoff/pending with its figure and the attempts made:
 
-- Setup: -0.849 ns in s6 on the APB read data into the core, which the
-  constraints bounded to one core period while the handshake gives the held
-  address two. Commit 0433fb6 bounds it to 13.05 ns from the handshake, with
-  a formal proof (`make formal`). In s7 that path meets it, and setup reads
-  -0.311 ns on the inverter's divider stage (19 endpoints), which read
-  +0.05 ns on placement parasitics and -0.07 ns after the ECO's repair: the
-  repair times the nets that it changes by the placement estimate.
-- Slew and capacitance: 72 macro output pins over 64 fF and 8 macro input
-  pins over 0.595 ns in s6. In s7 the read registers sit at most 43 um from
-  their pins and no output pin is over; 8 input pins still are (worst
-  0.723 ns), driven by hold delay cells, write data flops and a NAND that the
-  ECO's buffer upsizing does not reach, and one net that the ECO routed after
-  its repair runs 2,062 um from a 1x buffer (3.079 ns, 472.7 fF).
-- Antennas: none in s6; one net in s7 (Metal3, ratio 447.5 against 200),
-  left after the ECO's two antenna rounds.
+- Setup: -0.144 ns at the slow corner on 17 endpoints in s9 (s7: -0.311 ns,
+  s6: -0.849 ns). The worst path starts at a context register of lane 0
+  that drives 247 fF of route into the variance accumulator (0.894 ns), and
+  the next ones are the inverter's divider stage. The ECO's setup repair now
+  sizes cells only, because its buffering moves stacked 1x buffers on one
+  spot in s7, so it cannot split that net. Buffering such nets in the ECO's
+  design repair, to a tighter slew bound, is the next step.
+- Slew and capacitance: one net in s9. Lane 0's read data bit 63 goes
+  through a 1x buffer 477 um down into lane 1's channel; the ECO routed it
+  again as a neighbour of a changed cell, found the 15 um gap between the
+  macros full, and sent it round the west end of the macro field (2,010 um,
+  462.9 fF, 3.017 ns). Every macro pin is within its limits since the ECO
+  puts a 4x buffer beside each slow macro input pin.
 - Clock spread and insertion (own check): core_clk registers spread
-  0.696 ns and the latest is clocked 3.329 ns after the port at the slow
-  corner, against 0.5 and 3.0 ns, and apb_clk's flops 3.484 ns with the
+  0.707 ns and the latest is clocked 3.476 ns after the port at the slow
+  corner, against 0.5 and 3.0 ns, and apb_clk's flops 3.468 ns with the
   scan delay.
 - Timing with the fill (own check), and sign-off's extraction, which leaves
   the metal fill out (a tool limitation, tried again with signoff 1.6d
   during s6).
+- The one-command verdict: s9's `make signoff` failed the antenna group on a
+  stale pending row, so a `make signoff` at a later commit is still needed
+  to show SIGNOFF OPEN with only these rows.
 - Memory BIST has no failing-address register, so a BIST failure names its
   macro only.
-- Two surviving mutants, each a macro read enable stuck at 1, which only
-  reads in the macro's write cycles; no port test was found that sees them
-  (runs/signoff_s6.rst).
+- One surviving mutant, the BIST controller's read enable stuck at 1, which
+  only reads in the macros' write cycles; no port test was found that sees
+  it (runs/signoff_s6.rst). The second survivor of s6 (lane 1's fetch_even)
+  was set aside by the sign-off's rule in s9.
 
 ## Tools
 
