@@ -136,3 +136,19 @@ timing with grounded fill, slow setup          -0.292 ns, 44 ends     0
 timing with grounded fill, hold slow, fast     +0.096, +0.019 ns      0
 macro pins fed by flops with async reset       none (597 flops)       none
 =============================================  =====================  ===========
+
+Fill in sign-off's extraction
+-----------------------------
+
+The 'tool:' row for the timing with the fill was tried again on s9 with
+signoff 1.6d: ``signoff run signoff/dace_dcf.toml -D flow=FOLDER --only
+parasitics -j 2``, where FOLDER holds s9's results with the filled database
+(``6_final_filled.odb``) as ``6_final.odb``. The exported database holds the
+fill (239 MB against 220 MB), and the extraction reads the same wires::
+
+    [INFO RCX-0442] 100% of 785105 wires extracted
+    [INFO RCX-0045] Extract 108017 nets, 657012 rsegs, 657012 caps, 924310 ccs
+
+Each of the three SPEF files equals s9's sign-off SPEF of its corner once
+the date line is set aside, so the row stays, with the own check's figure
+beside it.

@@ -79,7 +79,7 @@ Later commits change records, documents and signoff/pending only.
 | TopMetal2 wide-line spacing (TM2.bR) | 5 um | 42 um closest, in the database and in the filled GDS | own check, s9 |
 | Macro pins fed only by flops without asynchronous reset | required | none with one, on the final netlist (597 flops feed macro pins) | `scripts/check_macro_fanin.py`, s9 |
 | Hand-off views and their checks | every view agrees with the others; models within 10 ps of the block's timing | every check passes: LEF, GDS, netlist and models agree (10 of 10 view checks), standalone SDC for each mode read back clean, slow and fast models within 6.4 ps of the block | `make handoff`, s5 |
-| Timing on the filled database | as above, with the fill | sign-off's extraction leaves the fill out (tried again with signoff 1.6d during s6); with the fill extracted as grounded metal (1,457 pF of net capacitance at the slow corner), setup -0.292 ns slow on 44 endpoints, hold +0.096 ns slow and +0.019 ns fast, fast setup met | `make fill-timing`, s9 |
+| Timing on the filled database | as above, with the fill | sign-off's extraction leaves the fill out (tried again with signoff 1.6d on s9's filled database); with the fill extracted as grounded metal (1,457 pF of net capacitance at the slow corner), setup -0.292 ns slow on 44 endpoints, hold +0.096 ns slow and +0.019 ns fast, fast setup met | `make fill-timing`, s9 |
 | Antennas | none | none | sign-off `antenna`, s9 (the group failed on its stale pending row only) |
 | LVS on the filled GDS | clean | clean, 11 of 11 items | sign-off `lvs`, s9 |
 | DRC and density on the filled GDS | clean | clean: the kit's main rules in tiles, front end, wells and back end, and its density deck, no marker (the extra rules left out, as at a release) | sign-off `drc`, s9 |
@@ -135,9 +135,9 @@ Open, each listed in signoff/pending with its figure and the attempts made:
   0.707 ns and the latest is clocked 3.476 ns after the port at the slow
   corner, against 0.5 and 3.0 ns, and apb_clk's flops 3.468 ns with the
   scan delay.
-- Timing with the fill (own check), and sign-off's extraction, which leaves
-  the metal fill out (a tool limitation, tried again with signoff 1.6d
-  during s6).
+- Timing with the fill (own check): setup -0.292 ns at the slow corner with
+  the fill extracted as grounded metal. Sign-off's extraction leaves the
+  metal fill out (a tool limitation, tried again with signoff 1.6d on s9).
 - The one-command verdict: s9's `make signoff` failed the antenna group on a
   stale pending row, so a `make signoff` at a later commit is still needed
   to show SIGNOFF OPEN with only these rows.
