@@ -65,7 +65,12 @@ under it::
     fail pending/*: nothing fails under the pending row dace_dcf:antenna: remove the row
 
 The row is removed in the next commit. DRC and density, LVS, IR drop,
-routing and parasitics pass on the filled design.
+routing and parasitics pass on the filled design. The complete sign-off,
+run again on s9's build from a clean checkout of commit 87546c6 (``signoff
+run signoff/dace_dcf.toml -j 12 --out FOLDER``, without the flow and the own
+checks), gives::
+
+    SIGNOFF OPEN dace_dcf (not signed off): 28 passed; open: slack, electrical; not applicable: frozen, rebuilt, levels, faults
 
 .. list-table::
    :header-rows: 1

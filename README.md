@@ -34,7 +34,13 @@ stage, the fill, the complete sign-off and every own check. It gives
 
 The antenna group failed only on its pending row, which no longer had
 anything under it: s9 has no antenna violation, and the row is removed in
-the commits after 90b1292. Setup is -0.144 ns at the slow corner on 17
+the commits after 90b1292. The complete sign-off run again at commit
+87546c6 on s9's build (`signoff run signoff/dace_dcf.toml -j 12`, without
+the rebuild and the own checks) gives
+
+    SIGNOFF OPEN dace_dcf (not signed off): 28 passed; open: slack, electrical; not applicable: frozen, rebuilt, levels, faults
+
+with the record check passing against runs/signoff.csv. Setup is -0.144 ns at the slow corner on 17
 endpoints and one net is over its capacitance and slew limits, each on its
 row in signoff/pending. Everything else passes, DRC, density, LVS, IR drop
 and the parasitics check on the filled design among it. The own checks fail
@@ -139,8 +145,9 @@ Open, each listed in signoff/pending with its figure and the attempts made:
   the fill extracted as grounded metal. Sign-off's extraction leaves the
   metal fill out (a tool limitation, tried again with signoff 1.6d on s9).
 - The one-command verdict: s9's `make signoff` failed the antenna group on a
-  stale pending row, so a `make signoff` at a later commit is still needed
-  to show SIGNOFF OPEN with only these rows.
+  stale pending row. Sign-off alone at 87546c6 on the same build gives
+  SIGNOFF OPEN with only the slack and electrical rows, but one `make
+  signoff` at one commit with that result is still to be run.
 - Memory BIST has no failing-address register, so a BIST failure names its
   macro only.
 - One surviving mutant, the BIST controller's read enable stuck at 1, which
