@@ -957,7 +957,12 @@ The final database is the routed database after the ECO, a stage after
 routing that repairs setup, hold and slew on the extracted wires, legalizes
 only the new and resized cells, and routes again only the nets that they
 touch. Its setup repair sizes cells and swaps pins but inserts no buffer,
-because buffers that it inserted were timed without their routed wires. It
+because buffers that it inserted were timed without their routed wires.
+Where a driver on a failing path has an edge slower than 0.4 ns, its loads
+more than 150 um away that are not on the path are moved to an 8x buffer
+beside it, and the cells are sized again. Nets whose pins lie within 2 um
+of a new or resized cell are routed again inside their earlier global
+routes, so that they cannot take a longer way round a full macro gap. It
 upsizes to 8x every buffer that drives a macro input pin with an edge slower
 than 0.45 ns, and puts a 4x buffer beside each such pin that another kind of
 cell drives, so that the pin stays within the macro's 0.595 ns limit after

@@ -109,6 +109,70 @@ repair_design_helper
 # spot, which the repair timed as near free and which cost 1.85 ns once legalized and routed (run s7).
 set setup_moves unbuffer,sizeup,swap
 repair_timing_helper -setup -max_passes $::env(DCF_ECO_SETUP_PASSES) -sequence $setup_moves
+
+# Place of a pin, in database units.
+proc ::eco_pin_xy {pin} {
+  lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+  if {!$found} {
+    utl::error FLW 955 "eco: pin [get_full_name $pin] has no shape"
+  }
+  return [list $x $y]
+}
+
+# Nearest row position to a point, at least four sites inside the row's end, in database units.
+proc ::eco_nearest_row {block x y} {
+  set best ""
+  foreach row [$block getRows] {
+    lassign [$row getOrigin] row_x row_y
+    set row_end [expr {$row_x + [$row getSiteCount] * [$row getSpacing]}]
+    set near_x [expr {min(max($x, $row_x), $row_end - 4 * [$row getSpacing])}]
+    set distance [expr {abs($row_y - $y) + abs($near_x - $x)}]
+    if {$best eq "" || $distance < [lindex $best 0]} {
+      set best [list $distance $near_x $row_y]
+    }
+  }
+  return [lrange $best 1 2]
+}
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+
+# Split the far loads off slow drivers of failing paths, then size again. In run s9 a register drove its
+# neighbour on the path and a buffer 823 um away, at 0.79 ns of slew, which neither sizing nor the slew
+# bound repairs. An 8x buffer beside the driver takes every load over 150 um away that is not the next pin
+# of the path.
+set split_slew_ns 0.4
+set split_reach [expr {150 * $dbu}]
+set split_nets [dict create]
+foreach path_end [find_timing_paths -path_delay max -group_path_count 200 -endpoint_path_count 1 -slack_max 0] {
+  set points [get_property $path_end points]
+  for {set index 0} {$index < [llength $points] - 1} {incr index} {
+    set pin [get_property [lindex $points $index] pin]
+    if {[get_property $pin direction] ne "output"} continue
+    if {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall]) < $split_slew_ns} continue
+    set net [get_nets -of_objects $pin]
+    if {[dict exists $split_nets [get_full_name $net]]} continue
+    set next [get_full_name [get_property [lindex $points [expr {$index + 1}]] pin]]
+    lassign [::eco_pin_xy $pin] x y
+    set far {}
+    foreach load [get_pins -of_objects $net -filter "direction==input"] {
+      if {[get_full_name $load] eq $next} continue
+      lassign [::eco_pin_xy $load] load_x load_y
+      if {abs($load_x - $x) + abs($load_y - $y) > $split_reach} {
+        lappend far [get_full_name $load]
+      }
+    }
+    if {$far eq {}} continue
+    dict set split_nets [get_full_name $net] 1
+    lassign [::eco_nearest_row $block $x $y] buffer_x buffer_y
+    insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $far \
+      -location [list [expr {double($buffer_x) / $dbu}] [expr {double($buffer_y) / $dbu}]] \
+      -buffer_name far_load_buffer
+    puts "eco: [llength $far] far loads of [get_full_name $pin] ([format %.3f [get_property $path_end slack]] ns) moved to an 8x buffer: $far"
+  }
+}
+puts "eco: far loads split off [dict size $split_nets] nets"
+if {[dict size $split_nets] > 0} {
+  repair_timing_helper -setup -max_passes $::env(DCF_ECO_SETUP_PASSES) -sequence $setup_moves
+}
 repair_timing_helper -hold -hold_margin $::env(DCF_ECO_HOLD_MARGIN_NS)
 
 # Upsize the clock drivers whose registers see slow clock edges.
@@ -159,24 +223,10 @@ dict for {name cell} $macro_drivers {
 
 # Start each new buffer in the row nearest its pin, outside the macro's halo; the legalization in
 # eco_route.tcl takes it from there.
-set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 foreach pin $macro_pins {
   set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction==output"]
-  lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
-  if {!$found} {
-    utl::error FLW 955 "eco: macro pin [get_full_name $pin] has no shape"
-  }
-  set best ""
-  foreach row [$block getRows] {
-    lassign [$row getOrigin] row_x row_y
-    set row_end [expr {$row_x + [$row getSiteCount] * [$row getSpacing]}]
-    set near_x [expr {min(max($x, $row_x), $row_end - 4 * [$row getSpacing])}]
-    set distance [expr {abs($row_y - $y) + abs($near_x - $x)}]
-    if {$best eq "" || $distance < [lindex $best 0]} {
-      set best [list $distance $near_x $row_y]
-    }
-  }
-  lassign $best distance buffer_x buffer_y
+  lassign [::eco_pin_xy $pin] x y
+  lassign [::eco_nearest_row $block $x $y] buffer_x buffer_y
   insert_buffer -buffer_cell sg13g2_buf_4 -load_pins [list [get_full_name $pin]] \
     -location [list [expr {double($buffer_x) / $dbu}] [expr {double($buffer_y) / $dbu}]] \
     -buffer_name macro_pin_buffer

@@ -89,8 +89,7 @@ for {set round 1} {$round <= 3} {incr round} {
 }
 check_placement -verbose
 
-# Route again the changed nets, the nets of every cell that moved, and the nets on pins within 2 um of a
-# new, moved or resized cell.
+# Route again the changed nets and the nets of every cell that moved.
 source $::env(DCF_FLOW_DIR)/scripts/reroute.tcl
 set moved_boxes {}
 foreach inst [$block getInsts] {
@@ -115,8 +114,7 @@ foreach name [dict keys $changed_nets] {
     ::reroute_net $net
   }
 }
-set neighbour_nets [::reroute_beside $block $moved_boxes [expr {2 * $dbu}]]
-puts "eco_route: [llength $moved_boxes] new, moved or resized cells, [dict size $changed_nets] of their nets and $neighbour_nets nets on pins beside them to route again"
+puts "eco_route: [llength $moved_boxes] new, moved or resized cells and [dict size $changed_nets] of their nets to route again"
 
 # Drop the stored global routes of every net without wires and route those nets globally. On a routed
 # database the global router takes every net with wires as done and routes only the others, storing
@@ -131,6 +129,12 @@ foreach net [$block getNets] {
 }
 puts "eco_route: $unrouted nets without wires to route"
 global_route -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
+
+# Route again the nets on pins within 2 um of a new, moved or resized cell, in the global routes that they
+# were routed in. Their pins did not change. Routed globally afresh in run s9, one of them found the 15 um
+# gap between two macros full and went round the macro field (2 mm, 463 fF on a 1x buffer).
+set neighbour_nets [::reroute_beside $block $moved_boxes [expr {2 * $dbu}]]
+puts "eco_route: $neighbour_nets nets on pins beside them to route again in their earlier global routes"
 
 # Repair antennas after routing (eco_antenna.tcl), not here. A repair on the global routes leaves the
 # wires that it builds from them on the nets to be routed, and the router then found no access point for
