@@ -301,6 +301,30 @@ otherwise.
      - 0
      - 0 (sign-off drc, filled GDS)
      - 1,778,680 (sign-off)
+   * - s11 (clean checkout of commit 0a8afeb in a copy of s9's build folder, ``NUM_CORES=12 make signoff``; every stage kept)
+     - fill, sign-off (SIGNOFF OPEN, slack and electrical open), own checks stopped at the scan shift simulation when the machine was replaced
+     - sign-off func -0.144 (slow)
+     - sign-off -1.09
+     - +0.015 (sign-off)
+     - 0
+     - 0 (sign-off drc, filled GDS)
+     - as s9
+   * - s12 (clean checkout of commit 04ffb77 in a copy of s9's build folder, ``NUM_CORES=12 make signoff``; stages to routing kept)
+     - ECO detailed routing, stopped when the machine was replaced
+     - not read (the log went with the machine)
+     - not read
+     - not read
+     - 0
+     - not read
+     - not read
+   * - s13 (clean checkout of commit 04ffb77, empty build folder, ``NUM_CORES=12 make signoff``; full rebuild)
+     - ECO routed (0 markers), stopped in its first antenna round
+     - global routes -0.78 after repair; ECO: -0.36 before it, -0.09 after repair; routed after the ECO not read
+     - ECO: -2.91 before, -0.26 after repair
+     - ECO repair -0.00
+     - 0
+     - 0 (route stage)
+     - not read
 
 The records:
 
@@ -354,6 +378,9 @@ The records:
 - ``run_s9.rst``: the ECO's setup repair by sizing, buffers beside slow macro
   input pins, a third antenna round and nets routed again when their
   extraction is split, through sign-off and the own checks.
+- ``run_s13.rst``: a full rebuild with the ECO's far loads split off slow
+  drivers and its neighbour nets routed in their earlier global routes,
+  with the runs s11 and s12 that the replaced machine stopped.
 - ``fill_metal2_window.rst``: upright Metal2 fill bars in the narrow gaps
   between vertical wires, and the emptiest Metal2 window.
 

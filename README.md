@@ -45,8 +45,20 @@ endpoints and one net is over its capacitance and slew limits, each on its
 row in signoff/pending. Everything else passes, DRC, density, LVS, IR drop
 and the parasitics check on the filled design among it. The own checks fail
 on the core clock's spread, on both clocks' insertion delay and on the
-timing with the fill extracted, also on their rows. A `NUM_CORES=12 make signoff` at a commit
-after 90b1292 keeps every stage of s9 and is the next one-command verdict.
+timing with the fill extracted, also on their rows.
+
+Run s11, `NUM_CORES=12 make signoff` at commit 0a8afeb with every stage of
+s9 kept, gave `SIGNOFF OPEN dace_dcf (not signed off): 27 passed; open:
+slack, electrical` with s9's figures, but the machine was replaced while its
+own checks ran, and its build went with it. Run s13 is a full rebuild of
+commit 04ffb77, whose ECO splits far loads off slow drivers and routes the
+nets beside changed cells inside their earlier global routes. It
+reproduced s7's figures up to routing, and its ECO repair reached -0.09 ns
+before routing (s9: -0.14 ns); it was stopped in the ECO's first antenna
+round, so it has no sign-off verdict yet (runs/run_s13.rst). A full rebuild takes about 4.5 hours to the routed
+database on this machine, and `make signoff` from an empty build folder
+about 8 hours, so the one-command verdict relies on a build folder whose
+stages match.
 Release 1.0 is run s5 (runs/release_s5.rst), and `signoff run --release` on
 it gives SIGNOFF FAIL with slack and electrical failed, since a release
 allows no open item.
@@ -129,14 +141,19 @@ Open, each listed in signoff/pending with its figure and the attempts made:
   that drives 247 fF of route into the variance accumulator (0.894 ns), and
   the next ones are the inverter's divider stage. The ECO's setup repair now
   sizes cells only, because its buffering moves stacked 1x buffers on one
-  spot in s7, so it cannot split that net. Buffering such nets in the ECO's
-  design repair, to a tighter slew bound, is the next step.
+  spot in s7, so it could not split that net. Since commit 04ffb77 the ECO
+  moves the far loads of such a driver to an 8x buffer beside it; in s13
+  this split the context register's net, and the repair's own view went
+  from -0.14 to -0.09 ns (TNS -0.26 ns) before routing. Its
+  routed result is not read yet.
 - Slew and capacitance: one net in s9. Lane 0's read data bit 63 goes
   through a 1x buffer 477 um down into lane 1's channel; the ECO routed it
   again as a neighbour of a changed cell, found the 15 um gap between the
   macros full, and sent it round the west end of the macro field (2,010 um,
   462.9 fF, 3.017 ns). Every macro pin is within its limits since the ECO
-  puts a 4x buffer beside each slow macro input pin.
+  puts a 4x buffer beside each slow macro input pin. Since commit 04ffb77
+  the ECO routes such nets again inside their earlier global routes; s13
+  was stopped before its routed nets were read.
 - Clock spread and insertion (own check): core_clk registers spread
   0.707 ns and the latest is clocked 3.476 ns after the port at the slow
   corner, against 0.5 and 3.0 ns, and apb_clk's flops 3.468 ns with the
@@ -145,9 +162,10 @@ Open, each listed in signoff/pending with its figure and the attempts made:
   the fill extracted as grounded metal. Sign-off's extraction leaves the
   metal fill out (a tool limitation, tried again with signoff 1.6d on s9).
 - The one-command verdict: s9's `make signoff` failed the antenna group on a
-  stale pending row. Sign-off alone at 87546c6 on the same build gives
-  SIGNOFF OPEN with only the slack and electrical rows, but one `make
-  signoff` at one commit with that result is still to be run.
+  stale pending row, and s11's, at 0a8afeb, gave SIGNOFF OPEN with only the
+  slack and electrical rows, but its own checks were stopped by the
+  replaced machine. One `make signoff` at one commit with that result and
+  every own check ended is still to be run.
 - Memory BIST has no failing-address register, so a BIST failure names its
   macro only.
 - One surviving mutant, the BIST controller's read enable stuck at 1, which
