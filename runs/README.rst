@@ -325,6 +325,14 @@ otherwise.
      - 0
      - 0 (route stage)
      - not read
+   * - s14 (clean checkout of commit b8a709e in s13's build folder, ``NUM_CORES=12 make signoff``; stages to routing kept from s13)
+     - sign-off and own checks: SIGNOFF FAIL (parasitics failed; slack, electrical open)
+     - -0.072 (sign-off, slow corner)
+     - -0.37
+     - +0.008
+     - 0 (s13's global routes)
+     - 0 (ECO route and antenna rounds)
+     - not read
 
 The records:
 
@@ -381,6 +389,9 @@ The records:
 - ``run_s13.rst``: a full rebuild with the ECO's far loads split off slow
   drivers and its neighbour nets routed in their earlier global routes,
   with the runs s11 and s12 that the replaced machine stopped.
+- ``run_s14.rst``: make signoff of b8a709e on s13's stages through the ECO,
+  sign-off and every own check; setup -0.072 ns, a spare tie net split in
+  extraction, two macro pins slow behind a far antenna diode.
 - ``fill_metal2_window.rst``: upright Metal2 fill bars in the narrow gaps
   between vertical wires, and the emptiest Metal2 window.
 

@@ -11,7 +11,7 @@ clock loads thresholds and settings and runs memory BIST over the 15 macros.
 
 ![layout](runs/layout.png)
 
-The final database of run s9 (see below): macros in blue, standard cells in
+The final database of run s14 (see below): macros in blue, standard cells in
 grey by density (fillers and decaps left out), three lane bands from top to
 bottom with samples entering on the west, the lanes' statistic and class
 logic and the inverter in the east column. The dots are the spare clusters.
@@ -24,7 +24,25 @@ block into the chip are in [doc/integration.rst](doc/integration.rst). The RTL
 is frozen: a change now needs a reason from a report, a review or a failing
 test.
 
-The design is not signed off. The latest complete run is s9,
+The design is not signed off. The latest complete run is s14,
+`NUM_CORES=12 make signoff` from a clean checkout of commit b8a709e in run
+s13's build folder (stages to detailed routing kept from s13, a full
+rebuild of 04ffb77; the ECO, final stage, fill, sign-off and every own
+check ran as one command). It gives
+
+    SIGNOFF FAIL dace_dcf (not signed off): 25 passed; failed: parasitics; open: slack, electrical; not applicable: lock, frozen, rebuilt, levels, faults, record
+
+Setup is -0.072 ns at the slow corner on 15 endpoints (TNS -0.37 ns),
+hold +0.008 ns, two macro input pins of lane 1 are over their slew limit
+(0.669 ns against 0.595 ns) behind an antenna diode placed 400 um away,
+and one spare tie net extracts in two parts; LVS, DRC, density, antenna,
+IR drop (0.64%) and routing pass (runs/run_s14.rst, runs/signoff.csv
+written by that run's `signoff run --record`). Each miss is on its row in
+signoff/pending. The targets table and the layout picture above are not
+yet brought up to s14: the table below still gives run s9's figures, and
+the picture is s14's final database.
+
+The run before it with a complete verdict is s9,
 `NUM_CORES=12 make signoff` from a clean checkout of commit 90b1292 in a copy
 of run s7's build folder: the stages up to routing kept their keys and are
 s7's (a full rebuild at commit 0433fb6), and s9 ran the ECO again, the final
