@@ -67,14 +67,18 @@ FINAL := $(RESULTS)/6_final
 
 # When the ECO stops, or leaves the routed database worse than it found it, the final stage takes the routed
 # database as it is, so that the rest of the build and sign-off still run, and make signoff fails at its end.
+# The touch-up after the ECO (far antenna diodes, nets that the extraction splits) works the same way: when
+# it fails, the final stage takes the ECO's database.
 layout:
-	@mkdir -p build; rm -f build/eco_failed
+	@mkdir -p build; rm -f build/eco_failed build/touchup_failed
 	flow/run.sh route
 	flow/run.sh eco || echo "FAIL the ECO on the routed database stopped (build/flow/logs/ihp-sg13g2/dace_dcf/base/5_4_eco*.log); the final stage took the routed database without it" | tee build/eco_failed
 	@if [ ! -e build/eco_failed ]; then \
 	  $(PYTHON) flow/eco_accept.py build/flow/logs/ihp-sg13g2/dace_dcf/base $(RESULTS) > build/eco_accept.log 2>&1 \
 	    || grep '^FAIL' build/eco_accept.log > build/eco_failed || echo "FAIL eco_accept did not run" > build/eco_failed; \
 	  cat build/eco_accept.log; fi
+	@if [ ! -e build/eco_failed ]; then \
+	  flow/run.sh touchup || echo "FAIL the touch-up of the ECO's database stopped or failed a check (build/flow/logs/ihp-sg13g2/dace_dcf/base/5_5_touchup.log); the final stage took the ECO's database" | tee build/touchup_failed; fi
 	flow/run.sh finish
 
 # Timing ECO on the routed database, handed to the final stage as 6_1_fill.odb
@@ -144,6 +148,7 @@ signoff: layout
 	signoff run $(SIGNOFF) -j $(NUM_CORES) --record || status=1; \
 	$(MAKE) -k --no-print-directory signoff-checks || status=1; \
 	if [ -e build/eco_failed ]; then cat build/eco_failed; status=1; fi; \
+	if [ -e build/touchup_failed ]; then cat build/touchup_failed; status=1; fi; \
 	exit $$status
 
 clean:

@@ -966,7 +966,16 @@ routes, so that they cannot take a longer way round a full macro gap. It
 upsizes to 8x every buffer that drives a macro input pin with an edge slower
 than 0.45 ns, and puts a 4x buffer beside each such pin that another kind of
 cell drives, so that the pin stays within the macro's 0.595 ns limit after
-routing. The figures below are run s9's, measured by the project's layout
+routing. A touch-up stage follows the ECO. It moves every antenna diode on a
+macro input net that lies more than 50 um from the nearest macro pin of its
+net to the nearest free sites, measured in both axes, unless a pin of the
+net has less than 0.15 ns of hold slack; the antenna repair chooses its row
+by height alone, and beside the macro field that row stops at the halo. It
+routes again, with their jogs barred, the nets whose extracted network the
+ECO's last extraction found split. It hands its database to the final stage
+only when nothing is left unrouted, the router leaves no marker, no antenna
+is over its ratio, no more nets are split, setup is within 10 ps of the
+ECO's and hold is met. The figures below are run s9's, measured by the project's layout
 target check and by sign-off on its final database and filled GDS.
 
 .. list-table::

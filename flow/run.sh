@@ -31,7 +31,7 @@ for arg in "$@"; do
 done
 stamps=(python3 "$flow_dir/stamps.py")
 case $stage in
-  synth|floorplan|place|cts|grt|route|eco|finish) use_stamps=${FLOW_STAMPS:-1} ;;
+  synth|floorplan|place|cts|grt|route|eco|touchup|finish) use_stamps=${FLOW_STAMPS:-1} ;;
   *) use_stamps=0 ;;
 esac
 export NUM_CORES=${NUM_CORES:-8}
@@ -39,7 +39,10 @@ orfs=(make --no-print-directory -f "$FLOW_HOME/Makefile" DESIGN_CONFIG="$flow_di
       WORK_HOME="$work_home" NUM_CORES="$NUM_CORES")
 
 # The ECO on the routed database is a stage of its own between routing and the final stage. It writes
-# the final stage's input, 6_1_fill.odb.
+# the final stage's input, 6_1_fill.odb, and a copy of it, 5_4_eco_final.odb, that the touch-up reads.
+# The touch-up (flow/scripts/touchup.tcl) is the stage after it: when it passes, its database replaces
+# 6_1_fill.odb; when it fails, the ECO's copy does.
+results_dir="$work_home/results/ihp-sg13g2/dace_dcf/$variant"
 if [ "$stage" = eco ]; then
   "$flow_dir/run.sh" route "$@"
 fi
@@ -50,10 +53,16 @@ status=0
 if [ "$stage" = eco ]; then
   eco_odb="$work_home/results/ihp-sg13g2/dace_dcf/$variant/6_1_fill.odb"
   eco_spef="$work_home/results/ihp-sg13g2/dace_dcf/$variant/eco_after.spef"
+  eco_copy="$results_dir/5_4_eco_final.odb"
   if [ $use_stamps = 1 ] && [ -f "$eco_odb" ] && [ -f "$eco_spef" ]; then
     echo "flow: eco kept"
+    # A build folder from before the touch-up stage holds the ECO's database without the copy; no
+    # touch-up has written 6_1_fill.odb there.
+    if [ ! -f "$eco_copy" ]; then
+      cp "$eco_odb" "$eco_copy"
+    fi
   else
-    rm -f "$eco_odb" "$eco_spef"
+    rm -f "$eco_odb" "$eco_spef" "$eco_copy"
     "${orfs[@]}" run RUN_SCRIPT="$flow_dir/scripts/eco_extract.tcl" RUN_LOG_NAME_STEM=5_4_eco_extract "$@" || status=$?
     if [ $status = 0 ]; then
       "${orfs[@]}" run RUN_SCRIPT="$flow_dir/scripts/eco_shift.tcl" RUN_LOG_NAME_STEM=5_4_eco_shift "$@" || status=$?
@@ -73,7 +82,30 @@ if [ "$stage" = eco ]; then
         DCF_ANTENNA_ROUNDS=0 "$@" || status=$?
     fi
     [ -f "$eco_odb" ] && [ -f "$eco_spef" ] || status=1
-    [ $status = 0 ] || rm -f "$eco_odb" "$eco_spef"
+    if [ $status = 0 ]; then
+      cp "$eco_odb" "$eco_copy"
+    else
+      rm -f "$eco_odb" "$eco_spef"
+    fi
+  fi
+elif [ "$stage" = touchup ]; then
+  touchup_odb="$results_dir/5_5_touchup.odb"
+  eco_copy="$results_dir/5_4_eco_final.odb"
+  if [ $use_stamps = 1 ] && [ -f "$touchup_odb" ]; then
+    echo "flow: touchup kept"
+  elif [ ! -f "$eco_copy" ]; then
+    echo "flow: the touch-up has no ECO database ($eco_copy)" >&2
+    status=1
+  else
+    rm -f "$results_dir"/5_5_touchup*
+    "${orfs[@]}" run RUN_SCRIPT="$flow_dir/scripts/touchup.tcl" RUN_LOG_NAME_STEM=5_5_touchup "$@" || status=$?
+    if [ $status = 0 ] && [ -f "$touchup_odb" ]; then
+      cp "$touchup_odb" "$results_dir/6_1_fill.odb"
+    else
+      status=1
+      rm -f "$touchup_odb"
+      cp "$eco_copy" "$results_dir/6_1_fill.odb"
+    fi
   fi
 elif [ $use_stamps = 1 ]; then
   # Build and record one stage at a time, so that a run stopped part way keeps what it finished.

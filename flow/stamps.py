@@ -53,6 +53,9 @@ STAGES = [
       "flow/scripts/eco_route.tcl", "flow/scripts/eco_antenna.tcl", "flow/scripts/eco_spef.tcl", "flow/scripts/route_post.tcl", "flow/scripts/decap_keep.tcl",
       "flow/scripts/reroute.tcl",
       "flow/scripts/guides.tcl", "flow/spef_opens.py"]),
+    ("touchup", ("5_5_",), "5_5_touchup.odb",
+     ["flow/scripts/touchup.tcl", "flow/scripts/guides.tcl", "flow/scripts/reroute.tcl",
+      "flow/scripts/decap_keep.tcl", "flow/scripts/eco_spef.tcl", "flow/spef_opens.py"]),
     ("finish", ("6_",), "6_final.gds", []),
 ]
 # Results without a stage prefix
