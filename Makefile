@@ -78,7 +78,7 @@ layout:
 	    || grep '^FAIL' build/eco_accept.log > build/eco_failed || echo "FAIL eco_accept did not run" > build/eco_failed; \
 	  cat build/eco_accept.log; fi
 	@if [ ! -e build/eco_failed ]; then \
-	  flow/run.sh touchup || echo "FAIL the touch-up of the ECO's database stopped or failed a check (build/flow/logs/ihp-sg13g2/dace_dcf/base/5_5_touchup.log); the final stage took the ECO's database" | tee build/touchup_failed; fi
+	  flow/run.sh touchup || echo "FAIL the touch-up of the ECO's database stopped or failed a check (build/flow/touchup_failed.log); the final stage took the ECO's database" | tee build/touchup_failed; fi
 	flow/run.sh finish
 
 # Timing ECO on the routed database, handed to the final stage as 6_1_fill.odb

@@ -68,6 +68,10 @@ set diode_width [$diode getWidth]
 set reach [expr {50 * $dbu}]
 # A site farther than this from the pin is not taken; the diode then stays where it is.
 set search [expr {150 * $dbu}]
+# Clearance between a moved diode and the cells beside it in its row, as the reach within which the
+# ECO routes the nets of a changed cell's neighbours again: a net routed again can miss its antenna
+# ratio (lane 2's A_DIN[36] in the first touch-up run, 207.9 against 200 on Metal4).
+set margin [expr {2 * $dbu}]
 
 # The worst hold slack over the pins of a net, or "" when it cannot be read
 proc ::touchup::net_hold_slack {net} {
@@ -153,8 +157,9 @@ dict for {y list} $cells {
 }
 
 # The best window of the diode's width in one row for a pin at px: runs of free sites and fillers between
-# cells, within the row's box. Returns {cost start} or {}.
-proc ::touchup::best_in_row {row list px width row_distance} {
+# cells, within the row's box, kept the margin clear of the cells on either side so that no cell's pin
+# loses its access to the diode. Returns {cost start} or {}.
+proc ::touchup::best_in_row {row list px width row_distance margin} {
   lassign $row box orient spacing origin
   lassign $box rx0 ry0 rx1 ry1
   set best {}
@@ -163,14 +168,15 @@ proc ::touchup::best_in_row {row list px width row_distance} {
     lassign $item x0 x1 kind
     if {$x1 <= $rx0} continue
     if {$kind eq "filler"} continue
-    # A run of free sites and fillers from start to x0
+    # A run of free sites and fillers from start to x0, less the margins beside cells
     set end [expr {min($x0, $rx1)}]
-    if {$end - $start >= $width} {
+    set lo [expr {$start > $rx0 ? $start + $margin : $start}]
+    set hi [expr {$end < $rx1 ? $end - $margin : $end}]
+    if {$hi - $lo >= $width} {
       set want [expr {$px - $width / 2}]
-      set want [expr {$origin + round(double($want - $origin) / $spacing) * $spacing}]
-      set x [expr {max($start, min($end - $width, $want))}]
+      set x [expr {max($lo, min($hi - $width, $want))}]
       set x [expr {$origin + (($x - $origin + $spacing - 1) / $spacing) * $spacing}]
-      if {$x + $width <= $end} {
+      if {$x + $width <= $hi} {
         set cost [expr {$row_distance + abs($x + $width / 2 - $px)}]
         if {![llength $best] || $cost < [lindex $best 0]} {
           set best [list $cost $x]
@@ -181,6 +187,56 @@ proc ::touchup::best_in_row {row list px width row_distance} {
     if {$start >= $rx1} break
   }
   return $best
+}
+
+# The nearest window for a diode beside a pin at (px, py), by distance in both axes, as {cost x row}, or {}
+# when there is none within the search distance.
+proc ::touchup::find_spot {px py} {
+  set order {}
+  foreach row $::rows {
+    set rd [::touchup::distance $px $py [lindex $row 0]]
+    if {$rd <= $::search} {
+      lappend order [list $rd $row]
+    }
+  }
+  set best {}
+  foreach entry [lsort -integer -index 0 $order] {
+    lassign $entry rd row
+    if {[llength $best] && $rd >= [lindex $best 0]} break
+    set y [lindex $row 0 1]
+    set list [expr {[dict exists $::cells $y] ? [dict get $::cells $y] : {}}]
+    set row_dy [expr {max(0, $y - $py, $py - [lindex $row 0 3])}]
+    set found [::touchup::best_in_row $row $list $px $::diode_width $row_dy $::margin]
+    if {[llength $found] && (![llength $best] || [lindex $found 0] < [lindex $best 0])} {
+      set best [list {*}$found $row]
+    }
+  }
+  if {![llength $best] || [lindex $best 0] > $::search} {
+    return {}
+  }
+  return $best
+}
+
+# Put a diode on a window: remove the fillers under it, mark it taken and return the diode's box.
+proc ::touchup::take_spot {inst spot} {
+  lassign $spot cost x row
+  set y [lindex $row 0 1]
+  set kept {}
+  foreach cell [dict get $::cells $y] {
+    lassign $cell x0 x1 kind other
+    if {$kind eq "filler" && $x0 < $x + $::diode_width && $x1 > $x} {
+      odb::dbInst_destroy $other
+      continue
+    }
+    lappend kept $cell
+  }
+  lappend kept [list $x [expr {$x + $::diode_width}] cell $inst]
+  dict set ::cells $y [lsort -integer -index 0 $kept]
+  $inst setPlacementStatus PLACED
+  $inst setOrient [lindex $row 1]
+  $inst setLocation $x $y
+  set box [$inst getBBox]
+  return [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
 }
 
 # ---------------------------------------------------------------------------------------------------------
@@ -293,56 +349,20 @@ set boxes {}
 set diode_nets [dict create]
 foreach item $far {
   lassign $item inst net d pin px py
-  # Rows by distance from the pin in both axes
-  set order {}
-  foreach row $rows {
-    set rd [::touchup::distance $px $py [lindex $row 0]]
-    if {$rd <= $search} {
-      lappend order [list $rd $row]
-    }
-  }
-  set best {}
-  foreach entry [lsort -integer -index 0 $order] {
-    lassign $entry rd row
-    if {[llength $best] && $rd >= [lindex $best 0]} break
-    set y [lindex $row 0 1]
-    set list [expr {[dict exists $cells $y] ? [dict get $cells $y] : {}}]
-    set row_dy [expr {max(0, $y - $py, $py - [lindex $row 0 3])}]
-    set found [::touchup::best_in_row $row $list $px $diode_width $row_dy]
-    if {[llength $found] && (![llength $best] || [lindex $found 0] < [lindex $best 0])} {
-      set best [list {*}$found $row]
-    }
-  }
-  if {![llength $best] || [lindex $best 0] > $search} {
+  set spot [::touchup::find_spot $px $py]
+  if {![llength $spot]} {
     puts "touchup: no free sites within [expr {$search / $dbu}] um of [$pin getName] for [$inst getName]; it stays"
     incr stayed
     continue
   }
-  lassign $best cost x row
-  set y [lindex $row 0 1]
-  # Remove the fillers under the window and mark the window taken
-  set list [dict get $cells $y]
-  set kept {}
-  foreach cell $list {
-    lassign $cell x0 x1 kind other
-    if {$kind eq "filler" && $x0 < $x + $diode_width && $x1 > $x} {
-      odb::dbInst_destroy $other
-      continue
-    }
-    lappend kept $cell
-  }
-  lappend kept [list $x [expr {$x + $diode_width}] cell $inst]
-  dict set cells $y [lsort -integer -index 0 $kept]
   set old [$inst getLocation]
-  $inst setPlacementStatus PLACED
-  $inst setOrient [lindex $row 1]
-  $inst setLocation $x $y
-  set box [$inst getBBox]
-  lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  set box [::touchup::take_spot $inst $spot]
+  lappend boxes $box
   dict set diode_nets [$net getName] $net
   puts [format "touchup: %s on %s moved from (%.2f, %.2f) to (%.2f, %.2f) um, %.1f um from %s" [$inst getName] \
     [$net getName] [expr {[lindex $old 0] / double($dbu)}] [expr {[lindex $old 1] / double($dbu)}] \
-    [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] [expr {$cost / double($dbu)}] [$pin getName]]
+    [expr {[lindex $box 0] / double($dbu)}] [expr {[lindex $box 1] / double($dbu)}] \
+    [expr {[lindex $spot 0] / double($dbu)}] [$pin getName]]
   incr moved
 }
 puts "touchup: $moved diodes moved, $stayed left where they were"
@@ -359,38 +379,108 @@ foreach name $split_nets {
 # ---------------------------------------------------------------------------------------------------------
 # Route
 
+set route_args [list -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1]
+if {[env_var_exists_and_non_empty VIA_IN_PIN_MIN_LAYER]} {
+  lappend route_args -via_in_pin_bottom_layer $::env(VIA_IN_PIN_MIN_LAYER)
+}
+if {[env_var_exists_and_non_empty VIA_IN_PIN_MAX_LAYER]} {
+  lappend route_args -via_in_pin_top_layer $::env(VIA_IN_PIN_MAX_LAYER)
+}
+set route_reports {}
+
+# Route the nets of the changed cells and their neighbours, inside the incremental global route
+proc ::touchup::route {label boxes nets} {
+  dict for {name net} $nets {
+    ::reroute_net $net
+  }
+  puts "touchup: [::reroute_beside $::block $boxes [expr {2 * $::dbu}]] nets on pins beside the $label to route again"
+  ::gaps_fill $::block touchup_fill
+  global_connect
+  check_placement -verbose
+  global_route -end_incremental -allow_congestion -congestion_report_file $::reports/congestion_touchup_$label.rpt
+  ::accept_congested_guides
+  set report $::reports/touchup_route_$label.rpt
+  file delete -force $report
+  lappend ::route_reports $report
+  set start [clock seconds]
+  if {[catch {detailed_route -output_drc $report {*}$::route_args} message]} {
+    utl::error FLW 973 "touchup: detailed routing stopped: $message"
+  }
+  puts "touchup: route of the $label took [expr {[clock seconds] - $start}] s"
+}
+
 if {!$moved && ![llength $split_nets]} {
   puts "touchup: nothing to change"
   global_route -end_incremental -allow_congestion
 } else {
-  dict for {name net} $diode_nets {
-    ::reroute_net $net
-  }
-  puts "touchup: [::reroute_beside $block $boxes [expr {2 * $dbu}]] nets on pins beside the moved diodes to route again"
-  ::gaps_fill $block touchup_fill
-  global_connect
-  check_placement -verbose
-  global_route -end_incremental -allow_congestion -congestion_report_file $reports/congestion_touchup.rpt
-  ::accept_congested_guides
-
-  set route_args [list -output_drc $reports/touchup_route_drc.rpt \
-    -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1]
-  if {[env_var_exists_and_non_empty VIA_IN_PIN_MIN_LAYER]} {
-    lappend route_args -via_in_pin_bottom_layer $::env(VIA_IN_PIN_MIN_LAYER)
-  }
-  if {[env_var_exists_and_non_empty VIA_IN_PIN_MAX_LAYER]} {
-    lappend route_args -via_in_pin_top_layer $::env(VIA_IN_PIN_MAX_LAYER)
-  }
-  set start [clock seconds]
-  if {[catch {detailed_route {*}$route_args} message]} {
-    utl::error FLW 973 "touchup: detailed routing stopped: $message"
-  }
-  puts "touchup: route took [expr {[clock seconds] - $start}] s"
+  ::touchup::route diodes $boxes $diode_nets
 }
 foreach obstruction $created {
   odb::dbObstruction_destroy $obstruction
 }
 puts "touchup: [llength $created] obstructions removed"
+
+# The gate pins over their antenna ratio in a check_antennas report
+proc ::touchup::antenna_pins {file} {
+  set stream [open $file]
+  set pins {}
+  set pin ""
+  while {[gets $stream line] >= 0} {
+    if {[regexp {^  Pin: +(\S+) } $line -> name]} {
+      set pin $name
+    } elseif {[string match "*(VIOLATED)*" $line]} {
+      if {$pin eq ""} {
+        close $stream
+        utl::error FLW 975 "touchup: $file has a violation outside a pin: $line"
+      }
+      if {$pin ni $pins} {
+        lappend pins $pin
+      }
+    }
+  }
+  close $stream
+  return $pins
+}
+
+# A net routed again can come out over its antenna ratio (the first touch-up run: lane 2's A_DIN[36],
+# 207.9 against 200 on Metal4, routed again beside a moved diode). One round puts a diode beside each gate
+# pin over its ratio, at the nearest free sites, and routes again.
+set antennas [check_antennas -report_file $reports/touchup_antennas_0.log]
+if {$antennas > 0} {
+  set pins [::touchup::antenna_pins $reports/touchup_antennas_0.log]
+  puts "touchup: $antennas nets over their antenna ratio after the route, [llength $pins] gate pins; a diode beside each"
+  orfs_write_db $::env(RESULTS_DIR)/5_5_touchup_routed.odb
+  global_route -start_incremental -allow_congestion
+  set antenna_boxes {}
+  set antenna_nets [dict create]
+  set count 0
+  foreach name $pins {
+    set iterm [$block findITerm $name]
+    if {$iterm eq "NULL"} {
+      utl::error FLW 976 "touchup: antenna pin $name not found"
+    }
+    lassign [::touchup::center [$iterm getBBox]] px py
+    set spot [::touchup::find_spot $px $py]
+    if {![llength $spot]} {
+      puts "touchup: no free sites within [expr {$search / $dbu}] um of $name for a diode"
+      continue
+    }
+    set inst [odb::dbInst_create $block $diode touchup_antenna_$count]
+    incr count
+    set box [::touchup::take_spot $inst $spot]
+    set net [$iterm getNet]
+    foreach diode_iterm [$inst getITerms] {
+      if {[[$diode_iterm getMTerm] getSigType] eq "SIGNAL"} {
+        $diode_iterm connect $net
+      }
+    }
+    lappend antenna_boxes $box
+    dict set antenna_nets [$net getName] $net
+    puts [format "touchup: diode %s at (%.2f, %.2f) um for %s" [$inst getName] [expr {[lindex $box 0] / double($dbu)}] \
+      [expr {[lindex $box 1] / double($dbu)}] $name]
+  }
+  ::touchup::route antenna_diodes $antenna_boxes $antenna_nets
+}
 
 # ---------------------------------------------------------------------------------------------------------
 # Checks, then the hand-off to the final stage
@@ -400,9 +490,10 @@ if {![design_is_routed]} {
   lappend failed "the design has unrouted nets"
 }
 set markers 0
-if {[file exists $reports/touchup_route_drc.rpt]} {
-  set stream [open $reports/touchup_route_drc.rpt]
-  set markers [regexp -all -line {^\s*violation type:} [read $stream]]
+foreach report $route_reports {
+  if {![file exists $report]} continue
+  set stream [open $report]
+  incr markers [regexp -all -line {^\s*violation type:} [read $stream]]
   close $stream
 }
 if {$markers > 0} {
