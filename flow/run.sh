@@ -107,6 +107,9 @@ elif [ "$stage" = touchup ]; then
       cp "$eco_copy" "$results_dir/6_1_fill.odb"
       # The next stage's restore deletes the failed stage's log with its results; keep a copy.
       cp "$work_home/logs/ihp-sg13g2/dace_dcf/$variant/5_5_touchup.log" "$work_home/touchup_failed.log" || true
+      if [ -f "$results_dir/5_5_touchup_routed.odb" ]; then
+        mv "$results_dir/5_5_touchup_routed.odb" "$work_home/touchup_failed_routed.odb"
+      fi
     fi
   fi
 elif [ $use_stamps = 1 ]; then

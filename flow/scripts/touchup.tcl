@@ -394,7 +394,7 @@ proc ::touchup::route {label boxes nets} {
     ::reroute_net $net
   }
   puts "touchup: [::reroute_beside $::block $boxes [expr {2 * $::dbu}]] nets on pins beside the $label to route again"
-  ::gaps_fill $::block touchup_fill
+  ::gaps_fill $::block touchup_fill_$label
   global_connect
   check_placement -verbose
   global_route -end_incremental -allow_congestion -congestion_report_file $::reports/congestion_touchup_$label.rpt
