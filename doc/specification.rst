@@ -970,13 +970,17 @@ routing. A touch-up stage follows the ECO. It moves every antenna diode on a
 macro input net that lies more than 50 um from the nearest macro pin of its
 net to the nearest free sites, measured in both axes, unless a pin of the
 net has less than 0.15 ns of hold slack; the antenna repair chooses its row
-by height alone, and beside the macro field that row stops at the halo. It
+by height alone, and beside the macro field that row stops at the halo. A
+moved diode keeps 2 um clear of the cells beside it in its row. It
 routes again, with their jogs barred, the nets whose extracted network the
-ECO's last extraction found split. It hands its database to the final stage
+ECO's last extraction found split, and when a net routed again comes out
+over its antenna ratio it puts a diode beside the gate pin and routes once
+more. It hands its database to the final stage
 only when nothing is left unrouted, the router leaves no marker, no antenna
 is over its ratio, no more nets are split, setup is within 10 ps of the
-ECO's and hold is met. The figures below are run s9's, measured by the project's layout
-target check and by sign-off on its final database and filled GDS.
+ECO's and hold is met. The figures below are run s14's, measured by the
+project's layout target check and by sign-off on its final database and
+filled GDS; run s14 predates the touch-up stage.
 
 .. list-table::
    :header-rows: 1
@@ -986,28 +990,28 @@ target check and by sign-off on its final database and filled GDS.
      - As built
    * - utilization (macros and standard cells, without fillers, decaps and taps, over the core)
      - 53% plus or minus one point
-     - 53.43% (run s9)
+     - 53.43% (run s14)
    * - core_clk and apb_clk register clock arrival spread, each corner
      - at most 0.5 ns
-     - core_clk 0.707 ns slow and 0.379 ns fast, apb_clk 0.348 and 0.129 ns, func mode (run s9)
+     - core_clk 0.684 ns slow and 0.370 ns fast, apb_clk 0.349 and 0.130 ns, func mode (run s14)
    * - clock insertion delay at the slow corner
      - at most 3.0 ns
-     - core_clk 3.476 ns (mean 3.080 ns), apb_clk 3.468 ns (mean 3.291 ns), func mode (run s9)
+     - core_clk 3.449 ns (mean 3.071 ns), apb_clk 3.469 ns (mean 3.292 ns), func mode (run s14)
    * - decap cell area
      - at least 4% of the standard-cell area, in every lane's channel and beside the clock buffers
-     - 4.50% placed for the target, and a decap in each remaining row gap of four sites or more, 163.6% of the cell area in all, in every lane's channel and within 10 um of 99.2% of the clock buffers (run s9)
+     - 4.50% placed for the target, and a decap in each remaining row gap of four sites or more, 163.6% of the cell area in all, in every lane's channel and within 10 um of 99.2% of the clock buffers (run s14)
    * - distance from any standard cell to a spare cluster
      - at most 150 um
-     - 127.1 um (run s9)
+     - 127.1 um (run s14)
    * - TopMetal2 lines wider than 5 um that run side by side for over 50 um
      - at least 5 um apart
-     - 42 um, the gap between 8 um straps on a 50 um half pitch, in the database and in the filled GDS (run s9)
+     - 42 um, the gap between 8 um straps on a 50 um half pitch, in the database and in the filled GDS (run s14)
    * - static IR drop per rail at the peak workload's power
      - under 1.6%, which is 2% at 1.25 times that power
-     - 0.64% on VDD and 0.61% on VSS at 105.8 mW (run s9)
+     - 0.64% on VDD at 105.8 mW (run s14; run s9: 0.64% on VDD and 0.61% on VSS)
 
-Run s9 misses two targets: the core_clk spread at the slow corner, by
-0.21 ns, and the insertion delay at the slow corner, by 0.48 ns on core_clk
+Run s14 misses two targets: the core_clk spread at the slow corner, by
+0.18 ns, and the insertion delay at the slow corner, by 0.45 ns on core_clk
 and 0.47 ns on apb_clk. The arrival spread and the insertion delay are
 derived in the clock section. The insertion delay also bounds the part of
 the tree that on-chip variation derates without a common path to credit.

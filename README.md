@@ -34,97 +34,78 @@ check ran as one command). It gives
 
 Setup is -0.072 ns at the slow corner on 15 endpoints (TNS -0.37 ns),
 hold +0.008 ns, two macro input pins of lane 1 are over their slew limit
-(0.669 ns against 0.595 ns) behind an antenna diode placed 400 um away,
-and one spare tie net extracts in two parts; LVS, DRC, density, antenna,
-IR drop (0.64%) and routing pass (runs/run_s14.rst, runs/signoff.csv
-written by that run's `signoff run --record`). Each miss is on its row in
-signoff/pending. The targets table and the layout picture above are not
-yet brought up to s14: the table below still gives run s9's figures, and
-the picture is s14's final database.
+(0.669 ns against 0.595 ns) behind an antenna diode placed 984 um from
+them, and one spare tie net extracts in two parts; LVS, DRC, density,
+antenna, IR drop (0.64%) and routing pass (runs/run_s14.rst,
+runs/signoff.csv written by that run's `signoff run --record`). Each miss
+is on its row in signoff/pending. The targets table below and the layout
+picture above are s14's.
 
-The run before it with a complete verdict is s9,
-`NUM_CORES=12 make signoff` from a clean checkout of commit 90b1292 in a copy
-of run s7's build folder: the stages up to routing kept their keys and are
-s7's (a full rebuild at commit 0433fb6), and s9 ran the ECO again, the final
-stage, the fill, the complete sign-off and every own check. It gives
+Since s14 the flow has a touch-up stage after the ECO
+(flow/scripts/touchup.tcl, commits e869457 to d5a3258). It moves the
+antenna diodes that the antenna repair left far from their macro pins,
+routes again with its jogs barred the net that the extraction splits, and
+adds a diode round when a net routed again comes out over its antenna
+ratio. Run s15, `NUM_CORES=12 make signoff` at those commits in s13's
+build folder, has not reached a verdict: its first attempt showed the
+split net extracted whole and timing unchanged but left one antenna net,
+its second stopped in the touch-up's antenna round on a naming fault, and
+its third was still running when this commit was made (runs/run_s15.rst).
 
-    SIGNOFF FAIL dace_dcf (not signed off): 26 passed; failed: antenna; open: slack, electrical; not applicable: frozen, rebuilt, levels, faults, record
-
-The antenna group failed only on its pending row, which no longer had
-anything under it: s9 has no antenna violation, and the row is removed in
-the commits after 90b1292. The complete sign-off run again at commit
-87546c6 on s9's build (`signoff run signoff/dace_dcf.toml -j 12`, without
-the rebuild and the own checks) gives
-
-    SIGNOFF OPEN dace_dcf (not signed off): 28 passed; open: slack, electrical; not applicable: frozen, rebuilt, levels, faults
-
-with the record check passing against runs/signoff.csv. Setup is -0.144 ns at the slow corner on 17
-endpoints and one net is over its capacitance and slew limits, each on its
-row in signoff/pending. Everything else passes, DRC, density, LVS, IR drop
-and the parasitics check on the filled design among it. The own checks fail
-on the core clock's spread, on both clocks' insertion delay and on the
-timing with the fill extracted, also on their rows.
-
-Run s11, `NUM_CORES=12 make signoff` at commit 0a8afeb with every stage of
-s9 kept, gave `SIGNOFF OPEN dace_dcf (not signed off): 27 passed; open:
-slack, electrical` with s9's figures, but the machine was replaced while its
-own checks ran, and its build went with it. Run s13 is a full rebuild of
-commit 04ffb77, whose ECO splits far loads off slow drivers and routes the
-nets beside changed cells inside their earlier global routes. It
-reproduced s7's figures up to routing, and its ECO repair reached -0.09 ns
-before routing (s9: -0.14 ns); it was stopped in the ECO's first antenna
-round, so it has no sign-off verdict yet (runs/run_s13.rst). A full rebuild takes about 4.5 hours to the routed
-database on this machine, and `make signoff` from an empty build folder
-about 8 hours, so the one-command verdict relies on a build folder whose
-stages match.
+The runs before s14 with a complete verdict are s9 (`make signoff` of
+90b1292: SIGNOFF FAIL on a stale antenna pending row, with slack and
+electrical open) and its sign-off again at 87546c6 (SIGNOFF OPEN with only
+slack and electrical open); runs/run_s9.rst has their figures. A full
+rebuild takes about 4.5 hours to the routed database on this machine, and
+`make signoff` from an empty build folder about 8 hours, so the
+one-command verdict relies on a build folder whose stages match.
 Release 1.0 is run s5 (runs/release_s5.rst), and `signoff run --release` on
 it gives SIGNOFF FAIL with slack and electrical failed, since a release
 allows no open item.
 
 ## Targets and results
 
-Every figure comes from run s9 unless its row names another run: `NUM_CORES=12
-make signoff` from a clean checkout of commit 90b1292 on the 3,931.20 um
-core, read from its sign-off (runs/signoff.csv, written by `signoff run
+Every figure comes from run s14 unless its row names another run:
+`NUM_CORES=12 make signoff` from a clean checkout of commit b8a709e,
+read from its sign-off (runs/signoff.csv, written by `signoff run
 --record`), its own checks and its logs. Its stages up to routing are run
-s7's (`make signoff` of commit 0433fb6, a full rebuild), kept because their
-inputs had the same content, so the global and detailed routing figures
-before the ECO are s7's. Bench, coverage and mutant figures are also CI's.
-Later commits change records, documents and signoff/pending only.
+s13's (a full rebuild of 04ffb77), kept because their inputs had the same
+content. Rows that name s7 or s9 give figures that s14's logs no longer
+hold. Bench, coverage and mutant figures are also CI's.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Throughput | 3 samples per cycle, 345 Msamples/s | 3.0 per cycle, 344.83 Msamples/s | bench `workload`, s9 and CI |
-| Latency | at most 16 cycles, the same for every sample | 16 minimum, 16 maximum | bench `workload`, s9 and CI |
-| Testbench | every run passes on the RTL | 14 of 14 items | sign-off `bench`, s9 |
-| Coverage | 90% of lines and branches | 99.2% of lines, 97.3% of branches | sign-off `coverage`, s9 |
-| Mutants | 26 of 30, and 14 of 20 in control logic | 29 of 30, 20 of 20; the survivor (`u_mbist.bist_ren` stuck at 1) only raises the macros' read enable in their write cycles (runs/signoff_s6.rst) | sign-off `mutants`, s9 and CI |
-| Size, structure, equivalence, RTL match, crossings | pass | pass | sign-off `size`, `structure`, `equiv`, `rtl`, `crossings`, s9 |
-| Gate simulation | every run passes on both netlists | 20 of 20 | sign-off `gatesim`, s9 |
-| Utilization | 53% plus or minus 1 point, final database | 53.43% (standard cells and macros over the core, without fillers and decaps) | own check, s9 |
-| Scan | at least eight balanced chains, shift on the final netlist | 8 chains of 1,464 to 1,465 flops (11,715), both patterns shift through every chain on the final netlist, after a broken chain was shown to fail | `scripts/scan_shift_sim.py`, s9 |
-| Memory BIST on the final netlist | passes, a planted fault reported on its macro | passes on the routed netlist with unit delays and with the routed delays of the slow and fast corners (SDF); a planted stuck-at fault sets only its macro's bit, after a wrong expectation was shown to fail; the failing address is not reported (no address register) | `make bist-sim`, `make bist-sim-sdf`, s9 |
-| Global routing | no overflow | 0 overflow, 20.06% of resources | s7 |
-| Detailed routing | no marker | 0 markers after the first route and its antenna rounds (s7), and after the ECO's route and its two antenna rounds (s9) | s7, s9 |
-| Setup and hold, routed and extracted | not negative in every mode and corner | func and mbist setup -0.144 ns at the slow corner (17 endpoints, TNS -1.09 ns; lane 0's variance accumulator, where a context register drives 247 fF, then the inverter's divider stage); hold met in every mode and corner (worst +0.015 ns) | sign-off `slack`, s9 |
-| Slew, capacitance, fanout | within Liberty and the SDC | every macro pin within its limits; one net over them, lane 0's read data through a 1x buffer into lane 1's channel, routed by the ECO round the west end of the macro field (462.9 fF against 300 fF, 3.017 ns against 2.507 ns) | sign-off `electrical`, s9 |
-| Clocks | port registers within 0.5 ns of the mean; clock-pin slew 150 ps at typical | pass in every mode and corner (worst clock-pin slew 122.6 ps) | sign-off `clocks`, s9 |
-| Clock spread and insertion | 0.5 ns spread at each corner, 3.0 ns insertion | core_clk spread 0.707 ns slow (over), 0.379 ns fast; insertion 3.476 ns slow (mean 3.080 ns, over), 1.594 ns fast; apb_clk 3.468 ns slow with its scan delay (over), 1.455 ns fast | own check, s9 |
-| Decap | at least 4% of the cell area, in the channels and at the clock buffers | decap cells hold 163.6% of the cell area (the decap step's share and the decaps that fill the row gaps), a decap within 10 um of 99.2% of the clock buffers, and in every lane's channel | own check, s9 |
-| Spare cells | every cell within 150 um of a cluster | 127.1 um worst | own check, s9 |
-| TopMetal2 wide-line spacing (TM2.bR) | 5 um | 42 um closest, in the database and in the filled GDS | own check, s9 |
-| Macro pins fed only by flops without asynchronous reset | required | none with one, on the final netlist (597 flops feed macro pins) | `scripts/check_macro_fanin.py`, s9 |
-| Hand-off views and their checks | every view agrees with the others; models within 10 ps of the block's timing | every check passes: LEF, GDS, netlist and models agree (10 of 10 view checks), standalone SDC for each mode read back clean, slow and fast models within 6.4 ps of the block | `make handoff`, s5 |
-| Timing on the filled database | as above, with the fill | sign-off's extraction leaves the fill out (tried again with signoff 1.6d on s9's filled database); with the fill extracted as grounded metal (1,457 pF of net capacitance at the slow corner), setup -0.292 ns slow on 44 endpoints, hold +0.096 ns slow and +0.019 ns fast, fast setup met | `make fill-timing`, s9 |
-| Antennas | none | none | sign-off `antenna`, s9 (the group failed on its stale pending row only) |
-| LVS on the filled GDS | clean | clean, 11 of 11 items | sign-off `lvs`, s9 |
-| DRC and density on the filled GDS | clean | clean: the kit's main rules in tiles, front end, wells and back end, and its density deck, no marker (the extra rules left out, as at a release) | sign-off `drc`, s9 |
-| Parasitics | every loaded net extracted whole | pass (s8 found one net in two parts, routed again by the ECO in s9) | sign-off `parasitics`, s9 |
-| Grid | every supply pin on a connected supply net | pass | sign-off `grid`, s9 |
-| Placement | legal, with taps | pass | sign-off `placement`, s9 |
-| Power | on the peak workload, at the signed-off period | pass; 105.8 mW | sign-off `power`, s9 |
-| Routing and macros | no marker, open or short; macros in the die, on the grid, views agreeing | pass | sign-off `routing`, `macros`, s9 |
-| Static IR drop | 1.6% per rail at the peak workload | pass; 0.64% (7.64 mV) on VDD, 0.61% (7.26 mV) on VSS | sign-off `ir`, s9 |
+| Throughput | 3 samples per cycle, 345 Msamples/s | 3.0 per cycle, 344.83 Msamples/s | bench `workload`, s14 and CI |
+| Latency | at most 16 cycles, the same for every sample | 16 minimum, 16 maximum | bench `workload`, s14 and CI |
+| Testbench | every run passes on the RTL | 14 of 14 items | sign-off `bench`, s14 |
+| Coverage | 90% of lines and branches | pass, 3 of 3 items; 99.2% of lines and 97.3% of branches in s9 (the RTL and bench are unchanged since) | sign-off `coverage`, s14 (figures s9) |
+| Mutants | 26 of 30, and 14 of 20 in control logic | pass, 2 of 2 items; 29 of 30 and 20 of 20 in s9; the survivor (`u_mbist.bist_ren` stuck at 1) only raises the macros' read enable in their write cycles (runs/signoff_s6.rst), and s14 also lists lane 1's `fetch_even` stuck at 1 as a control survivor | sign-off `mutants`, s14 and CI |
+| Size, structure, equivalence, RTL match, crossings | pass | pass | sign-off `size`, `structure`, `equiv`, `rtl`, `crossings`, s14 |
+| Gate simulation | every run passes on both netlists | 20 of 20 | sign-off `gatesim`, s14 |
+| Utilization | 53% plus or minus 1 point, final database | 53.43% (standard cells and macros over the core, without fillers and decaps) | own check, s14 |
+| Scan | at least eight balanced chains, shift on the final netlist | 8 chains, 11,715 flops; both patterns shift through every chain on the final netlist, after a broken chain was shown to fail | `scripts/scan_shift_sim.py`, s14 |
+| Memory BIST on the final netlist | passes, a planted fault reported on its macro | passes on the routed netlist with unit delays and with the routed delays of the slow and fast corners (SDF); a planted stuck-at fault sets only its macro's bit, after a wrong expectation was shown to fail; the failing address is not reported (no address register) | `make bist-sim`, `make bist-sim-sdf`, s14 |
+| Global routing | no overflow | 0 overflow, 20.06% of resources | s7 (s13 reproduced s7's stages) |
+| Detailed routing | no marker | 0 markers after the first route and its antenna rounds, and after the ECO's route and its two antenna rounds | s13, s14 |
+| Setup and hold, routed and extracted | not negative in every mode and corner | func and mbist setup -0.072 ns at the slow corner (15 endpoints, TNS -0.37 ns; the inverter's divider stage, `u_inverter.s3_remainder[8]`, then lane 0's mean accumulator at -0.059 ns); hold met in every mode and corner (worst +0.008 ns, fast corner) | sign-off `slack`, s14 |
+| Slew, capacitance, fanout | within Liberty and the SDC | two macro pins over their slew limit in every mode, lane 1's `even_hi` and `odd_hi` `A_DIN[25]` on one net (0.669 ns against 0.595 ns at the slow corner), whose antenna diode the ECO's repair put 984 um away in the east column (1,527 um of wire); every other pin and net within its limits | sign-off `electrical`, s14 |
+| Clocks | port registers within 0.5 ns of the mean; clock-pin slew 150 ps at typical | pass in every mode and corner, 21 of 21 items | sign-off `clocks`, s14 |
+| Clock spread and insertion | 0.5 ns spread at each corner, 3.0 ns insertion | core_clk flops spread 0.684 ns slow (over), 0.370 ns fast, macros 0.437 ns slow; insertion 3.449 ns slow (mean 3.071 ns, over), 1.586 ns fast; apb_clk spread 0.349 ns slow, insertion 3.469 ns slow with its scan delay (mean 3.292 ns, over), 1.457 ns fast | own check, s14 |
+| Decap | at least 4% of the cell area, in the channels and at the clock buffers | decap cells hold 163.6% of the cell area (the decap step's share and the decaps that fill the row gaps), a decap within 10 um of 99.2% of the clock buffers, and in every lane's channel | own check, s14 |
+| Spare cells | every cell within 150 um of a cluster | 127.1 um worst | own check, s14 |
+| TopMetal2 wide-line spacing (TM2.bR) | 5 um | 42 um closest, in the database and in the filled GDS | own check, s14 |
+| Macro pins fed only by flops without asynchronous reset | required | none with one, on the final netlist (597 flops feed macro pins) | `scripts/check_macro_fanin.py`, s14 |
+| Hand-off views and their checks | every view agrees with the others; models within 10 ps of the block's timing | every check passes: LEF, GDS, netlist and models agree (10 of 10 view checks), standalone SDC for each mode read back clean, slow and fast models within 6.4 ps of the block | `make handoff`, s5 (not built again since) |
+| Timing on the filled database | as above, with the fill | sign-off's extraction leaves the fill out (tried again with signoff 1.6d on s9's filled database, not on s14's); with the fill extracted as grounded metal, setup -0.249 ns slow on 42 endpoints, hold +0.074 ns slow and +0.016 ns fast | `make fill-timing`, s14 |
+| Antennas | none | none | sign-off `antenna`, s14 |
+| LVS on the filled GDS | clean | clean, 11 of 11 items | sign-off `lvs`, s14 |
+| DRC and density on the filled GDS | clean | clean: the kit's main rules in tiles, front end, wells and back end, and its density deck, no marker (the extra rules left out, as at a release) | sign-off `drc`, s14 |
+| Parasitics | every loaded net extracted whole | fail: the spare tie net `spare_r08_c14_high` extracts in two parts at every corner (1 of 108,008 loaded nets), at a pair of Metal3 jogs; LVS passes | sign-off `parasitics`, s14 |
+| Grid | every supply pin on a connected supply net | pass | sign-off `grid`, s14 |
+| Placement | legal, with taps | pass | sign-off `placement`, s14 |
+| Power | on the peak workload, at the signed-off period | pass; 105.8 mW | sign-off `power`, s14 |
+| Routing and macros | no marker, open or short; macros in the die, on the grid, views agreeing | pass | sign-off `routing`, `macros`, s14 |
+| Static IR drop | 1.6% per rail at the peak workload | pass; 0.64% (7.62 mV) on VDD | sign-off `ir`, s14 |
 
 The release run, `signoff run signoff/dace_dcf.toml --release -j 8` on s5's
 build at commit da36f42 (records and signoff/pending changed after df4dbec):
@@ -145,51 +126,48 @@ testbench with all runs passing, coverage and the mutant bars, the
 constraints for each mode with their crossings listed, and a flow that runs
 from synthesis through scan, tie sharing, a planned clock trunk with split
 clock gates and balanced leaves, repair on the global routes, routing with
-antenna repair, decap and spare cells, and an ECO on the routed database, to
-a filled GDS and a database with the fill. On s9 the antennas, hold in every
-mode and corner, every macro pin's slew and capacitance, DRC, density and
-LVS on the filled GDS, the parasitics, the clocks, IR drop, power,
-utilization, decap, spares and the TopMetal2 spacing pass. The hand-off
-views and their checks passed on s5 and were not built again for s9.
+antenna repair, decap and spare cells, an ECO on the routed database and a
+touch-up after it, to a filled GDS and a database with the fill. On s14 the
+antennas, hold in every mode and corner, DRC, density and LVS on the filled
+GDS, the clocks, IR drop, power, utilization, decap, spares and the
+TopMetal2 spacing pass. The hand-off views and their checks passed on s5
+and were not built again since.
 
 Open, each listed in signoff/pending with its figure and the attempts made:
 
-- Setup: -0.144 ns at the slow corner on 17 endpoints in s9 (s7: -0.311 ns,
-  s6: -0.849 ns). The worst path starts at a context register of lane 0
-  that drives 247 fF of route into the variance accumulator (0.894 ns), and
-  the next ones are the inverter's divider stage. The ECO's setup repair now
-  sizes cells only, because its buffering moves stacked 1x buffers on one
-  spot in s7, so it could not split that net. Since commit 04ffb77 the ECO
-  moves the far loads of such a driver to an 8x buffer beside it; in s13
-  this split the context register's net, and the repair's own view went
-  from -0.14 to -0.09 ns (TNS -0.26 ns) before routing. Its
-  routed result is not read yet.
-- Slew and capacitance: one net in s9. Lane 0's read data bit 63 goes
-  through a 1x buffer 477 um down into lane 1's channel; the ECO routed it
-  again as a neighbour of a changed cell, found the 15 um gap between the
-  macros full, and sent it round the west end of the macro field (2,010 um,
-  462.9 fF, 3.017 ns). Every macro pin is within its limits since the ECO
-  puts a 4x buffer beside each slow macro input pin. Since commit 04ffb77
-  the ECO routes such nets again inside their earlier global routes; s13
-  was stopped before its routed nets were read.
-- Clock spread and insertion (own check): core_clk registers spread
-  0.707 ns and the latest is clocked 3.476 ns after the port at the slow
-  corner, against 0.5 and 3.0 ns, and apb_clk's flops 3.468 ns with the
-  scan delay.
-- Timing with the fill (own check): setup -0.292 ns at the slow corner with
-  the fill extracted as grounded metal. Sign-off's extraction leaves the
-  metal fill out (a tool limitation, tried again with signoff 1.6d on s9).
-- The one-command verdict: s9's `make signoff` failed the antenna group on a
-  stale pending row, and s11's, at 0a8afeb, gave SIGNOFF OPEN with only the
-  slack and electrical rows, but its own checks were stopped by the
-  replaced machine. One `make signoff` at one commit with that result and
-  every own check ended is still to be run.
+- Setup: -0.072 ns at the slow corner on 15 endpoints in s14 (s9:
+  -0.144 ns, s7: -0.311 ns). The ECO's far-load split removed s9's worst
+  path (lane 0's context register); the worst paths are now the
+  inverter's divider stage and lane 0's mean accumulator, whose stages are
+  clocked within 0.07 ns of each other (s13), so the miss is logic and
+  wire.
+- Slew: two macro input pins of lane 1 in s14, behind an antenna diode
+  984 um away. The antenna repair picks a diode's row by height alone,
+  and beside the macro field that row stops at the halo. The touch-up
+  moves such diodes beside their pins; its first attempt in s15 moved 45
+  of 60 (15 stay, on nets with less than 0.15 ns of hold slack), and its
+  routed result has not reached sign-off yet.
+- Parasitics: one spare tie net extracted in two parts in s14, not a row
+  that the requirements let stand. The touch-up's first attempt in s15
+  routed it again with its jogs barred, and its own extraction found no
+  split net; sign-off has not read that database yet.
+- Clock spread and insertion (own check): core_clk flops spread 0.684 ns
+  and the latest is clocked 3.449 ns after the port at the slow corner,
+  against 0.5 and 3.0 ns, and apb_clk's flops 3.469 ns with the scan
+  delay.
+- Timing with the fill (own check): setup -0.249 ns at the slow corner
+  with the fill extracted as grounded metal. Sign-off's extraction leaves
+  the metal fill out (a tool limitation, tried again with signoff 1.6d on
+  s9, not on s14).
+- The one-command verdict: no `make signoff` at one commit has yet ended
+  with only rows that the requirements let stand.
 - Memory BIST has no failing-address register, so a BIST failure names its
   macro only.
 - One surviving mutant, the BIST controller's read enable stuck at 1, which
   only reads in the macros' write cycles; no port test was found that sees
-  it (runs/signoff_s6.rst). The second survivor of s6 (lane 1's fetch_even)
-  was set aside by the sign-off's rule in s9.
+  it (runs/signoff_s6.rst). s14's sign-off also lists lane 1's
+  `fetch_even` stuck at 1 as a control survivor, which s9's had set aside
+  by the sign-off's rule; the mutant group passes.
 
 ## Tools
 
