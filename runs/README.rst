@@ -333,6 +333,14 @@ otherwise.
      - 0 (s13's global routes)
      - 0 (ECO route and antenna rounds)
      - not read
+   * - s15 (clean checkouts of e869457, f734d66 and d5a3258 in s13's build folder, ``NUM_CORES=12 make signoff``; stages to the ECO kept from s13 and s14)
+     - touch-up passed (third attempt); sign-off's antenna, parasitics, electrical and slack read, the rest stopped
+     - -0.072 (sign-off, slow corner)
+     - -0.37
+     - +0.008
+     - 0 (s13's global routes)
+     - 0 (touch-up routes)
+     - not read
 
 The records:
 
@@ -392,6 +400,10 @@ The records:
 - ``run_s14.rst``: make signoff of b8a709e on s13's stages through the ECO,
   sign-off and every own check; setup -0.072 ns, a spare tie net split in
   extraction, two macro pins slow behind a far antenna diode.
+- ``run_s15.rst``: the touch-up stage after the ECO (far antenna diodes
+  moved beside their macro pins, the split tie net routed again with its
+  jogs barred, an antenna round), its three attempts on s14's ECO
+  database.
 - ``fill_metal2_window.rst``: upright Metal2 fill bars in the narrow gaps
   between vertical wires, and the emptiest Metal2 window.
 

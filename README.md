@@ -11,7 +11,7 @@ clock loads thresholds and settings and runs memory BIST over the 15 macros.
 
 ![layout](runs/layout.png)
 
-The final database of run s14 (see below): macros in blue, standard cells in
+The final database of run s15's third attempt, after the touch-up (see below): macros in blue, standard cells in
 grey by density (fillers and decaps left out), three lane bands from top to
 bottom with samples entering on the west, the lanes' statistic and class
 logic and the inverter in the east column. The dots are the spare clusters.
@@ -38,8 +38,8 @@ hold +0.008 ns, two macro input pins of lane 1 are over their slew limit
 them, and one spare tie net extracts in two parts; LVS, DRC, density,
 antenna, IR drop (0.64%) and routing pass (runs/run_s14.rst,
 runs/signoff.csv written by that run's `signoff run --record`). Each miss
-is on its row in signoff/pending. The targets table below and the layout
-picture above are s14's.
+is on its row in signoff/pending. The targets table below is s14's; the
+layout picture above is s15's.
 
 Since s14 the flow has a touch-up stage after the ECO
 (flow/scripts/touchup.tcl, commits e869457 to d5a3258). It moves the
@@ -47,10 +47,22 @@ antenna diodes that the antenna repair left far from their macro pins,
 routes again with its jogs barred the net that the extraction splits, and
 adds a diode round when a net routed again comes out over its antenna
 ratio. Run s15, `NUM_CORES=12 make signoff` at those commits in s13's
-build folder, has not reached a verdict: its first attempt showed the
-split net extracted whole and timing unchanged but left one antenna net,
-its second stopped in the touch-up's antenna round on a naming fault, and
-its third was still running when this commit was made (runs/run_s15.rst).
+build folder, took three attempts (runs/run_s15.rst). The third, at
+d5a3258, passed the touch-up's checks and its final stage, fill and
+sign-off ran; sign-off was still running when this commit was made, and
+the groups that had ended by then were, on s15's filled database:
+
+    PASS antenna, grid, placement, equiv, crossings, mutants, bench, coverage, size, structure, design, corners
+    FAIL parasitics: 3 of 4 items passed; fail pending/*: nothing fails under the pending row dace_dcf:parasitics: remove the row
+    FAIL electrical: 28 of 29 items passed; fail pending/*: nothing fails under the pending row dace_dcf:electrical: remove the row
+    OPEN slack: 61 of 63 items passed; setup -0.0718 ns at the slow corner in func and mbist, 15 endpoints, TNS -0.366 ns
+
+So s14's two failures are gone: no net is split and no pin is over its
+slew or capacitance limits. Both rows are removed from signoff/pending in
+this commit. Setup stays as in s14, and hold passes in every mode and
+corner. The remaining groups of sign-off (LVS, DRC, IR, power, routing
+and the rest), the own checks and `--record` of s15 did not end before
+this commit, so s15 has no verdict and runs/signoff.csv is still s14's.
 
 The runs before s14 with a complete verdict are s9 (`make signoff` of
 90b1292: SIGNOFF FAIL on a stale antenna pending row, with slack and
@@ -141,16 +153,11 @@ Open, each listed in signoff/pending with its figure and the attempts made:
   inverter's divider stage and lane 0's mean accumulator, whose stages are
   clocked within 0.07 ns of each other (s13), so the miss is logic and
   wire.
-- Slew: two macro input pins of lane 1 in s14, behind an antenna diode
-  984 um away. The antenna repair picks a diode's row by height alone,
-  and beside the macro field that row stops at the halo. The touch-up
-  moves such diodes beside their pins; its first attempt in s15 moved 45
-  of 60 (15 stay, on nets with less than 0.15 ns of hold slack), and its
-  routed result has not reached sign-off yet.
-- Parasitics: one spare tie net extracted in two parts in s14, not a row
-  that the requirements let stand. The touch-up's first attempt in s15
-  routed it again with its jogs barred, and its own extraction found no
-  split net; sign-off has not read that database yet.
+- Slew and parasitics: s14 failed both (two macro input pins behind an
+  antenna diode 984 um away, and one spare tie net extracted in two
+  parts). On s15's touched-up database sign-off's electrical and
+  parasitics groups fail only on their stale pending rows, now removed;
+  s15's verdict is still to be read.
 - Clock spread and insertion (own check): core_clk flops spread 0.684 ns
   and the latest is clocked 3.449 ns after the port at the slow corner,
   against 0.5 and 3.0 ns, and apb_clk's flops 3.469 ns with the scan
@@ -160,7 +167,10 @@ Open, each listed in signoff/pending with its figure and the attempts made:
   the metal fill out (a tool limitation, tried again with signoff 1.6d on
   s9, not on s14).
 - The one-command verdict: no `make signoff` at one commit has yet ended
-  with only rows that the requirements let stand.
+  with only rows that the requirements let stand. The next `make signoff`
+  at this commit in s13's build folder keeps every stage to the final
+  database (s15's touch-up and final stage are stamped there) and runs the
+  fill, sign-off and own checks, about 2.5 hours.
 - Memory BIST has no failing-address register, so a BIST failure names its
   macro only.
 - One surviving mutant, the BIST controller's read enable stuck at 1, which
