@@ -103,7 +103,7 @@ elif [ "$stage" = touchup ]; then
       cp "$touchup_odb" "$results_dir/6_1_fill.odb"
     else
       status=1
-      rm -f "$touchup_odb"
+      rm -f "$touchup_odb" "$results_dir/5_5_touchup_unchecked.odb"
       cp "$eco_copy" "$results_dir/6_1_fill.odb"
       # The next stage's restore deletes the failed stage's log with its results; keep a copy.
       cp "$work_home/logs/ihp-sg13g2/dace_dcf/$variant/5_5_touchup.log" "$work_home/touchup_failed.log" || true

@@ -504,6 +504,12 @@ if {$antennas > 0} {
   lappend failed "$antennas nets over their antenna ratio"
 }
 
+# Write the database before the extraction, which orders every wire and drops the router's patches. Run
+# s16 wrote it after and so took 20 width and notch errors at Metal2 and Metal3 corners into sign-off.
+# The copy becomes the stage's database only when every check below passes.
+set unchecked $::env(RESULTS_DIR)/5_5_touchup_unchecked.odb
+orfs_write_db $unchecked
+
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 ::eco_spef_write 5_5_touchup
@@ -544,5 +550,5 @@ foreach name $still_split {
 if {[llength $failed]} {
   utl::error FLW 974 "touchup: [llength $failed] checks failed; the final stage takes the ECO's database"
 }
-orfs_write_db $::env(RESULTS_DIR)/5_5_touchup.odb
+file rename -force $unchecked $::env(RESULTS_DIR)/5_5_touchup.odb
 puts "touchup: PASS, database written"
