@@ -366,6 +366,10 @@ endmodule
 
 # SDF
 
+def antenna_list(sdf):
+    return os.path.splitext(sdf)[0] + "_antenna_cells.txt"
+
+
 def write_sdf(corner, odb, spef, out_dir):
     names = CORNERS[corner]
     libraries = [f"{FLOW_HOME}/platforms/ihp-sg13g2/lib/sg13g2_stdcell_{names['stdcell']}.lib"] + \
@@ -383,14 +387,22 @@ def write_sdf(corner, odb, spef, out_dir):
         if os.path.isfile(sdc):
             handle.write(f"read_sdc {sdc}\n")
         handle.write(f"read_spef {spef}\nreport_parasitic_annotation\n"
-                     f"write_sdf -divider . -digits 4 {sdf}\nexit\n")
-    if os.path.exists(sdf):
-        os.remove(sdf)
+                     f"write_sdf -divider . -digits 4 {sdf}\n")
+        # list the antenna diodes, which the netlist leaves out
+        handle.write(f"set stream [open {antenna_list(sdf)} w]\n"
+                     "foreach inst [[ord::get_db_block] getInsts] {\n"
+                     "  if {[[$inst getMaster] getType] eq \"CORE_ANTENNACELL\"} {puts $stream [$inst getName]}\n"
+                     "}\nclose $stream\nexit\n")
+    for path in (sdf, antenna_list(sdf)):
+        if os.path.exists(path):
+            os.remove(path)
     started = time.time()
     log = os.path.join(out_dir, f"write_sdf_{corner}.log")
     run(["openroad", "-no_init", "-no_splash", "-exit", script], log)
     if not os.path.isfile(sdf) or os.path.getsize(sdf) == 0:
         raise Failure(f"openroad wrote no SDF (log {log})")
+    if not os.path.isfile(antenna_list(sdf)):
+        raise Failure(f"openroad wrote no list of antenna diodes (log {log})")
     print(f"sdf {corner}: {sdf} ({os.path.getsize(sdf) / 1e6:.0f} MB) in {time.time() - started:.0f} s")
     unannotated = re.search(r"Found (\d+) unannotated drivers", open(log).read())
     if unannotated is None:
@@ -555,8 +567,12 @@ def copy_for_icarus(netlist, sdf, pick, out_dir):
     annotated = len(cell_delays)
     text = re.sub(r"^\s*(?!module\b)([A-Za-z_]\w*)\s+([A-Za-z_][\w$]*)\s*\((?:[^;]*?)\);", rewrite, text,
                   flags=re.M | re.S)
-    # Antenna diodes are in the database but not in the netlist
-    diodes = [instance for instance in wires if instance.startswith("ANTENNA")]
+    # Antenna diodes are in the database but not in the netlist. The flow names them ANTENNA_* in routing
+    # and the ECO and touchup_antenna_* in the touch-up, so take them by master from the database.
+    if not os.path.isfile(antenna_list(sdf)):
+        raise Failure(f"{antenna_list(sdf)} is missing: antenna diodes can't be told from missing instances")
+    antenna_cells = set(open(antenna_list(sdf)).read().split())
+    diodes = [instance for instance in wires if instance in antenna_cells]
     others = sorted((set(wires) - set(diodes)) | set(cell_delays))
     if others:
         raise Failure(f"{len(others)} SDF instances are not in the netlist, for example {others[0]}")
