@@ -341,6 +341,14 @@ otherwise.
      - 0 (s13's global routes)
      - 0 (touch-up routes)
      - not read
+   * - s16 (clean checkout of commit 7841388 in s13's build folder, ``NUM_CORES=12 make signoff``; every stage kept from s13, s14 and s15)
+     - fill, sign-off and own checks: SIGNOFF FAIL (routing, drc failed; slack open)
+     - -0.072 (sign-off, slow corner)
+     - -0.37
+     - +0.008
+     - 0 (s13's global routes)
+     - 20 (sign-off drc, filled GDS: Metal2 and Metal3 width and notch at corners of wires ordered by the touch-up's extraction)
+     - 1,778,680 (sign-off)
 
 The records:
 
@@ -404,6 +412,9 @@ The records:
   moved beside their macro pins, the split tie net routed again with its
   jogs barred, an antenna round), its three attempts on s14's ECO
   database.
+- ``run_s16.rst``: make signoff of 7841388 on the touch-up's database;
+  DRC and routing fail on wires that the touch-up's extraction ordered
+  before the database was written, the fill timing row tried again.
 - ``fill_metal2_window.rst``: upright Metal2 fill bars in the narrow gaps
   between vertical wires, and the emptiest Metal2 window.
 

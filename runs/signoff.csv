@@ -9,12 +9,12 @@ dace_dcf,die_area_um2,7.27168e+06
 dace_dcf,die_aspect,2.14783
 dace_dcf,excepted_endpoints,1870
 dace_dcf,exceptions,12
-dace_dcf,hold_slack_ns,0.008016
+dace_dcf,hold_slack_ns,0.008018
 dace_dcf,latency_spread_cycles,0
 dace_dcf,max_delays_ns,21.75
 dace_dcf,period_ns,8.7
-dace_dcf,power_mw,105.809
+dace_dcf,power_mw,105.804
 dace_dcf,setup_slack_ns,-0.071812
 dace_dcf,synth_cells,162635
 dace_dcf,timed_endpoints,103730
-dace_dcf,wire_length_um,6.85026e+06
+dace_dcf,wire_length_um,6.84494e+06

@@ -24,100 +24,83 @@ block into the chip are in [doc/integration.rst](doc/integration.rst). The RTL
 is frozen: a change now needs a reason from a report, a review or a failing
 test.
 
-The design is not signed off. The latest complete run is s14,
-`NUM_CORES=12 make signoff` from a clean checkout of commit b8a709e in run
-s13's build folder (stages to detailed routing kept from s13, a full
-rebuild of 04ffb77; the ECO, final stage, fill, sign-off and every own
-check ran as one command). It gives
+The design is not signed off. The latest complete run is s16,
+`NUM_CORES=12 make signoff` from a clean checkout of commit 7841388 in run
+s13's build folder, in which every stage kept its key (s13's stages to
+routing, s14's ECO, and s15's touch-up and final stage). The fill, the
+complete sign-off and every own check ran as one command. It gives
 
-    SIGNOFF FAIL dace_dcf (not signed off): 25 passed; failed: parasitics; open: slack, electrical; not applicable: lock, frozen, rebuilt, levels, faults, record
+    SIGNOFF FAIL dace_dcf (not signed off): 25 passed; failed: routing, drc; open: slack; not applicable: lock, frozen, rebuilt, levels, faults, record
 
-Setup is -0.072 ns at the slow corner on 15 endpoints (TNS -0.37 ns),
-hold +0.008 ns, two macro input pins of lane 1 are over their slew limit
-(0.669 ns against 0.595 ns) behind an antenna diode placed 984 um from
-them, and one spare tie net extracts in two parts; LVS, DRC, density,
-antenna, IR drop (0.64%) and routing pass (runs/run_s14.rst,
-runs/signoff.csv written by that run's `signoff run --record`). Each miss
-is on its row in signoff/pending. The targets table below is s14's; the
-layout picture above is s15's.
+Setup is -0.072 ns at the slow corner on 15 endpoints (TNS -0.37 ns) and
+hold +0.008 ns, as in s14. s14's two misses are gone: slew, capacitance
+and parasitics pass. LVS, antenna, IR drop (0.64%), power, clocks and
+gate simulation pass (runs/run_s16.rst, runs/signoff.csv written by that
+run's `signoff run --record`).
 
-Since s14 the flow has a touch-up stage after the ECO
-(flow/scripts/touchup.tcl, commits e869457 to d5a3258). It moves the
-antenna diodes that the antenna repair left far from their macro pins,
-routes again with its jogs barred the net that the extraction splits, and
-adds a diode round when a net routed again comes out over its antenna
-ratio. Run s15, `NUM_CORES=12 make signoff` at those commits in s13's
-build folder, took three attempts (runs/run_s15.rst). The third, at
-d5a3258, passed the touch-up's checks and its final stage, fill and
-sign-off ran; sign-off was still running when this commit was made, and
-the groups that had ended by then were, on s15's filled database:
+DRC of the filled GDS (20 Metal2 and Metal3 width and notch markers) and
+sign-off's routing check (17 Metal2 spacing and 19,617 min-area markers)
+fail because the touch-up wrote its database after its own extraction,
+which orders every wire into continuous paths, with zero extensions at
+some corners, and drops the router's patches. s14's ECO wrote its database
+before extracting and passed both. Commit 36b5a5c writes the touch-up's
+database before the extraction. Run s17, `NUM_CORES=12 make signoff`
+at that commit in a copy of s13's build folder, repeats the touch-up; its
+results were not in when this commit was made.
 
-    PASS antenna, grid, placement, equiv, crossings, mutants, bench, coverage, size, structure, design, corners
-    FAIL parasitics: 3 of 4 items passed; fail pending/*: nothing fails under the pending row dace_dcf:parasitics: remove the row
-    FAIL electrical: 28 of 29 items passed; fail pending/*: nothing fails under the pending row dace_dcf:electrical: remove the row
-    OPEN slack: 61 of 63 items passed; setup -0.0718 ns at the slow corner in func and mbist, 15 endpoints, TNS -0.366 ns
-
-So s14's two failures are gone: no net is split and no pin is over its
-slew or capacitance limits. Both rows are removed from signoff/pending in
-this commit. Setup stays as in s14, and hold passes in every mode and
-corner. The remaining groups of sign-off (LVS, DRC, IR, power, routing
-and the rest), the own checks and `--record` of s15 did not end before
-this commit, so s15 has no verdict and runs/signoff.csv is still s14's.
-
-The runs before s14 with a complete verdict are s9 (`make signoff` of
-90b1292: SIGNOFF FAIL on a stale antenna pending row, with slack and
-electrical open) and its sign-off again at 87546c6 (SIGNOFF OPEN with only
-slack and electrical open); runs/run_s9.rst has their figures. A full
+Lock is N/A in these runs because a clean clone has no locked copy beside
+it; signoff/dace_dcf.limits.toml is identical to the locked file. A full
 rebuild takes about 4.5 hours to the routed database on this machine, and
-`make signoff` from an empty build folder about 8 hours, so the
-one-command verdict relies on a build folder whose stages match.
-Release 1.0 is run s5 (runs/release_s5.rst), and `signoff run --release` on
-it gives SIGNOFF FAIL with slack and electrical failed, since a release
-allows no open item.
+`make signoff` from an empty build folder about 12 hours (the sum of the
+stage times of runs s13 to s16), so the one-command verdict relies on a
+build folder whose stages match. Release 1.0 is run s5 (runs/release_s5.rst), and `signoff run
+--release` on it gives SIGNOFF FAIL with slack and electrical failed,
+since a release allows no open item.
 
 ## Targets and results
 
-Every figure comes from run s14 unless its row names another run:
-`NUM_CORES=12 make signoff` from a clean checkout of commit b8a709e,
+Every figure comes from run s16 unless its row names another run:
+`NUM_CORES=12 make signoff` from a clean checkout of commit 7841388,
 read from its sign-off (runs/signoff.csv, written by `signoff run
---record`), its own checks and its logs. Its stages up to routing are run
-s13's (a full rebuild of 04ffb77), kept because their inputs had the same
-content. Rows that name s7 or s9 give figures that s14's logs no longer
+--record`), its own checks and its logs. Its stages are those of runs s13
+(synthesis to routing, a full rebuild of 04ffb77), s14 (the ECO) and s15
+(the touch-up and final stage), kept because their inputs had the same
+content. Rows that name s7 or s9 give figures that later logs no longer
 hold. Bench, coverage and mutant figures are also CI's.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Throughput | 3 samples per cycle, 345 Msamples/s | 3.0 per cycle, 344.83 Msamples/s | bench `workload`, s14 and CI |
-| Latency | at most 16 cycles, the same for every sample | 16 minimum, 16 maximum | bench `workload`, s14 and CI |
-| Testbench | every run passes on the RTL | 14 of 14 items | sign-off `bench`, s14 |
-| Coverage | 90% of lines and branches | pass, 3 of 3 items; 99.2% of lines and 97.3% of branches in s9 (the RTL and bench are unchanged since) | sign-off `coverage`, s14 (figures s9) |
-| Mutants | 26 of 30, and 14 of 20 in control logic | pass, 2 of 2 items; 29 of 30 and 20 of 20 in s9; the survivor (`u_mbist.bist_ren` stuck at 1) only raises the macros' read enable in their write cycles (runs/signoff_s6.rst), and s14 also lists lane 1's `fetch_even` stuck at 1 as a control survivor | sign-off `mutants`, s14 and CI |
-| Size, structure, equivalence, RTL match, crossings | pass | pass | sign-off `size`, `structure`, `equiv`, `rtl`, `crossings`, s14 |
-| Gate simulation | every run passes on both netlists | 20 of 20 | sign-off `gatesim`, s14 |
-| Utilization | 53% plus or minus 1 point, final database | 53.43% (standard cells and macros over the core, without fillers and decaps) | own check, s14 |
-| Scan | at least eight balanced chains, shift on the final netlist | 8 chains, 11,715 flops; both patterns shift through every chain on the final netlist, after a broken chain was shown to fail | `scripts/scan_shift_sim.py`, s14 |
-| Memory BIST on the final netlist | passes, a planted fault reported on its macro | passes on the routed netlist with unit delays and with the routed delays of the slow and fast corners (SDF); a planted stuck-at fault sets only its macro's bit, after a wrong expectation was shown to fail; the failing address is not reported (no address register) | `make bist-sim`, `make bist-sim-sdf`, s14 |
+| Throughput | 3 samples per cycle, 345 Msamples/s | 3.0 per cycle, 344.83 Msamples/s | bench `workload`, s16 and CI |
+| Latency | at most 16 cycles, the same for every sample | 16 minimum, 16 maximum | bench `workload`, s16 and CI |
+| Testbench | every run passes on the RTL | 14 of 14 items | sign-off `bench`, s16 |
+| Coverage | 90% of lines and branches | pass, 3 of 3 items; 99.2% of lines and 97.3% of branches in s9 (the RTL and bench are unchanged since) | sign-off `coverage`, s16 (figures s9) |
+| Mutants | 26 of 30, and 14 of 20 in control logic | pass, 2 of 2 items, with two survivors: the BIST controller's `bist_ren` and lane 1's `fetch_even` stuck at 1, which only raise a macro's read enable in its write cycles, so no output changes (runs/run_s16.rst) | sign-off `mutants`, s16 and CI |
+| Size, structure, equivalence, RTL match, crossings | pass | pass | sign-off `size`, `structure`, `equiv`, `rtl`, `crossings`, s16 |
+| Gate simulation | every run passes on both netlists | 20 of 20 | sign-off `gatesim`, s16 |
+| Utilization | 53% plus or minus 1 point, final database | 53.43% (standard cells and macros over the core, without fillers and decaps) | own check, s16 |
+| Scan | at least eight balanced chains, shift on the final netlist | 8 chains, 11,715 flops; both patterns shift through every chain on the final netlist, after a broken chain was shown to fail | `scripts/scan_shift_sim.py`, s16 |
+| Memory BIST on the final netlist | passes, a planted fault reported on its macro | passes on the routed netlist with unit delays, and a planted stuck-at fault sets only its macro's bit, after a wrong expectation was shown to fail (s16); with the routed delays of the slow and fast corners (SDF) it passes on s16's database with the script of commit 6638b94 (s16's own run stopped on a diode that the script took for a missing instance, see runs/run_s16.rst); the failing address is not reported (no address register) | `make bist-sim`, `make bist-sim-sdf`, s16 |
 | Global routing | no overflow | 0 overflow, 20.06% of resources | s7 (s13 reproduced s7's stages) |
-| Detailed routing | no marker | 0 markers after the first route and its antenna rounds, and after the ECO's route and its two antenna rounds | s13, s14 |
-| Setup and hold, routed and extracted | not negative in every mode and corner | func and mbist setup -0.072 ns at the slow corner (15 endpoints, TNS -0.37 ns; the inverter's divider stage, `u_inverter.s3_remainder[8]`, then lane 0's mean accumulator at -0.059 ns); hold met in every mode and corner (worst +0.008 ns, fast corner) | sign-off `slack`, s14 |
-| Slew, capacitance, fanout | within Liberty and the SDC | two macro pins over their slew limit in every mode, lane 1's `even_hi` and `odd_hi` `A_DIN[25]` on one net (0.669 ns against 0.595 ns at the slow corner), whose antenna diode the ECO's repair put 984 um away in the east column (1,527 um of wire); every other pin and net within its limits | sign-off `electrical`, s14 |
-| Clocks | port registers within 0.5 ns of the mean; clock-pin slew 150 ps at typical | pass in every mode and corner, 21 of 21 items | sign-off `clocks`, s14 |
-| Clock spread and insertion | 0.5 ns spread at each corner, 3.0 ns insertion | core_clk flops spread 0.684 ns slow (over), 0.370 ns fast, macros 0.437 ns slow; insertion 3.449 ns slow (mean 3.071 ns, over), 1.586 ns fast; apb_clk spread 0.349 ns slow, insertion 3.469 ns slow with its scan delay (mean 3.292 ns, over), 1.457 ns fast | own check, s14 |
-| Decap | at least 4% of the cell area, in the channels and at the clock buffers | decap cells hold 163.6% of the cell area (the decap step's share and the decaps that fill the row gaps), a decap within 10 um of 99.2% of the clock buffers, and in every lane's channel | own check, s14 |
-| Spare cells | every cell within 150 um of a cluster | 127.1 um worst | own check, s14 |
-| TopMetal2 wide-line spacing (TM2.bR) | 5 um | 42 um closest, in the database and in the filled GDS | own check, s14 |
-| Macro pins fed only by flops without asynchronous reset | required | none with one, on the final netlist (597 flops feed macro pins) | `scripts/check_macro_fanin.py`, s14 |
+| Detailed routing | no marker | 0 markers from the router after the first route, the ECO's route and the touch-up's two routes; sign-off's routing check fails (17 Metal2 spacing, 19,617 min-area and 4 non-sufficient metal overlap markers), since the touch-up wrote its database after its extraction (see above; s14 passed) | s13 to s15, sign-off `routing`, s16 |
+| Setup and hold, routed and extracted | not negative in every mode and corner | func and mbist setup -0.072 ns at the slow corner (15 endpoints, TNS -0.37 ns; the inverter's divider stage, `u_inverter.s3_remainder[8]`, then lane 0's mean accumulator at -0.059 ns); hold met in every mode and corner (worst +0.008 ns, fast corner) | sign-off `slack`, s16 |
+| Slew, capacitance, fanout | within Liberty and the SDC | pass, 28 of 28 items | sign-off `electrical`, s16 |
+| Clocks | port registers within 0.5 ns of the mean; clock-pin slew 150 ps at typical | pass in every mode and corner, 21 of 21 items | sign-off `clocks`, s16 |
+| Clock spread and insertion | 0.5 ns spread at each corner, 3.0 ns insertion | core_clk flops spread 0.681 ns slow (over), 0.369 ns fast, macros 0.438 ns slow; insertion 3.442 ns slow (mean 3.065 ns, over), 1.582 ns fast; apb_clk spread 0.349 ns slow, insertion 3.469 ns slow with its scan delay (mean 3.292 ns, over), 1.457 ns fast | own check, s16 |
+| Decap | at least 4% of the cell area, in the channels and at the clock buffers | decap cells hold 163.6% of the cell area (the decap step's share and the decaps that fill the row gaps), a decap within 10 um of 99.2% of the clock buffers, and in every lane's channel | own check, s16 |
+| Spare cells | every cell within 150 um of a cluster | 127.1 um worst | own check, s16 |
+| TopMetal2 wide-line spacing (TM2.bR) | 5 um | 42 um closest, in the database and in the filled GDS | own check, s16 |
+| Macro pins fed only by flops without asynchronous reset | required | none with one, on the final netlist (597 flops feed macro pins) | `scripts/check_macro_fanin.py`, s16 |
 | Hand-off views and their checks | every view agrees with the others; models within 10 ps of the block's timing | every check passes: LEF, GDS, netlist and models agree (10 of 10 view checks), standalone SDC for each mode read back clean, slow and fast models within 6.4 ps of the block | `make handoff`, s5 (not built again since) |
-| Timing on the filled database | as above, with the fill | sign-off's extraction leaves the fill out (tried again with signoff 1.6d on s9's filled database, not on s14's); with the fill extracted as grounded metal, setup -0.249 ns slow on 42 endpoints, hold +0.074 ns slow and +0.016 ns fast | `make fill-timing`, s14 |
-| Antennas | none | none | sign-off `antenna`, s14 |
-| LVS on the filled GDS | clean | clean, 11 of 11 items | sign-off `lvs`, s14 |
-| DRC and density on the filled GDS | clean | clean: the kit's main rules in tiles, front end, wells and back end, and its density deck, no marker (the extra rules left out, as at a release) | sign-off `drc`, s14 |
-| Parasitics | every loaded net extracted whole | fail: the spare tie net `spare_r08_c14_high` extracts in two parts at every corner (1 of 108,008 loaded nets), at a pair of Metal3 jogs; LVS passes | sign-off `parasitics`, s14 |
-| Grid | every supply pin on a connected supply net | pass | sign-off `grid`, s14 |
-| Placement | legal, with taps | pass | sign-off `placement`, s14 |
-| Power | on the peak workload, at the signed-off period | pass; 105.8 mW | sign-off `power`, s14 |
-| Routing and macros | no marker, open or short; macros in the die, on the grid, views agreeing | pass | sign-off `routing`, `macros`, s14 |
-| Static IR drop | 1.6% per rail at the peak workload | pass; 0.64% (7.62 mV) on VDD | sign-off `ir`, s14 |
+| Timing on the filled database | as above, with the fill | sign-off's extraction leaves the fill out (tried again with signoff 1.6d on s16's filled database: the same 783,801 wires and SPEF files as without fill); with the fill extracted as grounded metal, setup -0.247 ns slow on 42 endpoints, hold +0.074 ns slow and +0.016 ns fast | `make fill-timing`, s16 |
+| Antennas | none | none | sign-off `antenna`, s16 |
+| LVS on the filled GDS | clean | clean, 11 of 11 items | sign-off `lvs`, s16 |
+| DRC and density on the filled GDS | clean | fail: 20 markers, Metal2 width (4), Metal2 space or notch (10) and Metal3 width (6), all at wire corners that the touch-up's extraction left without extension; density and the other rules clean (the extra rules left out, as at a release); s14 was clean | sign-off `drc`, s16 |
+| Parasitics | every loaded net extracted whole | pass, 3 of 3 items | sign-off `parasitics`, s16 |
+| Grid | every supply pin on a connected supply net | pass | sign-off `grid`, s16 |
+| Placement | legal, with taps | pass | sign-off `placement`, s16 |
+| Power | on the peak workload, at the signed-off period | pass; 105.8 mW | sign-off `power`, s16 |
+| Macros | in the die, on the grid, views agreeing | pass, 11 of 11 items | sign-off `macros`, s16 |
+| Static IR drop | 1.6% per rail at the peak workload | pass; 0.64% (7.63 mV) on VDD, 0.61% on VSS | sign-off `ir`, s16 |
 
 The release run, `signoff run signoff/dace_dcf.toml --release -j 8` on s5's
 build at commit da36f42 (records and signoff/pending changed after df4dbec):
@@ -139,45 +122,47 @@ constraints for each mode with their crossings listed, and a flow that runs
 from synthesis through scan, tie sharing, a planned clock trunk with split
 clock gates and balanced leaves, repair on the global routes, routing with
 antenna repair, decap and spare cells, an ECO on the routed database and a
-touch-up after it, to a filled GDS and a database with the fill. On s14 the
-antennas, hold in every mode and corner, DRC, density and LVS on the filled
-GDS, the clocks, IR drop, power, utilization, decap, spares and the
-TopMetal2 spacing pass. The hand-off views and their checks passed on s5
-and were not built again since.
+touch-up after it, to a filled GDS and a database with the fill. On s16 the
+antennas, slew and capacitance, parasitics, hold in every mode and corner,
+LVS on the filled GDS, the clocks, IR drop, power, utilization, decap,
+spares and the TopMetal2 spacing pass. The hand-off views and their checks
+passed on s5 and were not built again since.
 
-Open, each listed in signoff/pending with its figure and the attempts made:
+Open:
 
-- Setup: -0.072 ns at the slow corner on 15 endpoints in s14 (s9:
-  -0.144 ns, s7: -0.311 ns). The ECO's far-load split removed s9's worst
-  path (lane 0's context register); the worst paths are now the
+- DRC and sign-off's routing check on s16 (see above). The cause is fixed
+  in the touch-up (commit 36b5a5c), which changes only that stage's key.
+  These two are not written as pending rows, since the fix
+  removes their cause and a row with nothing under it fails sign-off.
+- Setup (pending row): -0.072 ns at the slow corner on 15 endpoints in s14
+  to s16 (s9: -0.144 ns, s7: -0.311 ns). The ECO's far-load split removed
+  s9's worst path (lane 0's context register); the worst paths are now the
   inverter's divider stage and lane 0's mean accumulator, whose stages are
   clocked within 0.07 ns of each other (s13), so the miss is logic and
   wire.
-- Slew and parasitics: s14 failed both (two macro input pins behind an
-  antenna diode 984 um away, and one spare tie net extracted in two
-  parts). On s15's touched-up database sign-off's electrical and
-  parasitics groups fail only on their stale pending rows, now removed;
-  s15's verdict is still to be read.
-- Clock spread and insertion (own check): core_clk flops spread 0.684 ns
-  and the latest is clocked 3.449 ns after the port at the slow corner,
-  against 0.5 and 3.0 ns, and apb_clk's flops 3.469 ns with the scan
-  delay.
-- Timing with the fill (own check): setup -0.249 ns at the slow corner
-  with the fill extracted as grounded metal. Sign-off's extraction leaves
-  the metal fill out (a tool limitation, tried again with signoff 1.6d on
-  s9, not on s14).
+- Clock spread and insertion (own check, pending rows): core_clk flops
+  spread 0.681 ns and the latest is clocked 3.442 ns after the port at the
+  slow corner, against 0.5 and 3.0 ns, and apb_clk's flops 3.469 ns with
+  the scan delay.
+- Timing with the fill (own check, 'tool:' pending row): setup -0.247 ns at
+  the slow corner with the fill extracted as grounded metal. Sign-off's
+  extraction leaves the metal fill out (a tool limitation, tried again with
+  signoff 1.6d on s16's filled database).
+- Memory BIST with routed delays: s16's own run failed in the script,
+  which took the touch-up's diode `touchup_antenna_0` for a missing
+  instance. The script now takes diodes by master, and the run passes on
+  s16's database at both corners, outside the one-command run.
 - The one-command verdict: no `make signoff` at one commit has yet ended
   with only rows that the requirements let stand. The next `make signoff`
-  at this commit in s13's build folder keeps every stage to the final
-  database (s15's touch-up and final stage are stamped there) and runs the
-  fill, sign-off and own checks, about 2.5 hours.
+  at this commit in a build folder whose stages match through the final
+  stage runs the fill, sign-off and own checks, about 2.5 hours.
 - Memory BIST has no failing-address register, so a BIST failure names its
   macro only.
-- One surviving mutant, the BIST controller's read enable stuck at 1, which
-  only reads in the macros' write cycles; no port test was found that sees
-  it (runs/signoff_s6.rst). s14's sign-off also lists lane 1's
-  `fetch_even` stuck at 1 as a control survivor, which s9's had set aside
-  by the sign-off's rule; the mutant group passes.
+- Two surviving mutants, the BIST controller's read enable and lane 1's
+  `fetch_even` stuck at 1. Both only read a macro in its write cycles, and
+  no register takes that read, so no output changes. A testbench check at
+  the macro pins catches both, but the bench may not reach inside the
+  design, so no test was kept (runs/run_s16.rst). The mutant group passes.
 
 ## Tools
 
