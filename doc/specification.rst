@@ -978,7 +978,10 @@ over its antenna ratio it puts a diode beside the gate pin and routes once
 more. It hands its database to the final stage
 only when nothing is left unrouted, the router leaves no marker, no antenna
 is over its ratio, no more nets are split, setup is within 10 ps of the
-ECO's and hold is met. The figures below are run s14's, measured by the
+ECO's and hold is met. The database that it hands on is written before
+its extraction, because the extraction rewrites every wire as one ordered
+path and drops the router's patches, which leaves width and notch errors at
+some corners. The figures below are run s14's, measured by the
 project's layout target check and by sign-off on its final database and
 filled GDS; run s14 predates the touch-up stage.
 
