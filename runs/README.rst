@@ -349,6 +349,14 @@ otherwise.
      - 0 (s13's global routes)
      - 20 (sign-off drc, filled GDS: Metal2 and Metal3 width and notch at corners of wires ordered by the touch-up's extraction)
      - 1,778,680 (sign-off)
+   * - s17 (clean checkout of commit 36b5a5c in a copy of s13's build folder, ``NUM_CORES=12 make signoff``; stages to the ECO kept)
+     - touch-up passed again; sign-off read to LVS, stopped in its density deck and routing check
+     - -0.072 (sign-off, slow corner)
+     - -0.37
+     - +0.008
+     - 0 (s13's global routes)
+     - 0 (sign-off's back-end, front-end and well DRC reports on the filled GDS; density not read)
+     - not read
 
 The records:
 
@@ -415,6 +423,8 @@ The records:
 - ``run_s16.rst``: make signoff of 7841388 on the touch-up's database;
   DRC and routing fail on wires that the touch-up's extraction ordered
   before the database was written, the fill timing row tried again.
+- ``run_s17.rst``: the touch-up writing its database before the extraction;
+  DRC reports clean, sign-off not ended.
 - ``fill_metal2_window.rst``: upright Metal2 fill bars in the narrow gaps
   between vertical wires, and the emptiest Metal2 window.
 
