@@ -85,8 +85,19 @@ layout:
 eco:
 	flow/run.sh eco
 
+# Wires of nets with less than 0.3 ns of setup slack are kept clear of fill. Grounded fill cost run s16's
+# worst path 0.175 ns, so 0.3 ns covers every path that the fill could bring below zero.
+FILL_KEEPOUT := build/fill_keepout
+FILL_KEEPOUT_RUN = mkdir -p $(FILL_KEEPOUT) && rm -f $(FILL_KEEPOUT)/keepout.txt && \
+  DCF_KEEPOUT_ODB=$(FINAL).odb DCF_KEEPOUT_WORK=$(FILL_KEEPOUT) DCF_KEEPOUT_BOXES=$(FILL_KEEPOUT)/keepout.txt \
+  DCF_KEEPOUT_SLACK=0.3 openroad -no_splash -exit -threads 2 flow/scripts/fill_keepout.tcl > $(FILL_KEEPOUT)/keepout.log 2>&1 && \
+  grep '^keepout:' $(FILL_KEEPOUT)/keepout.log
+FILL_RUN = $(PYTHON_EXE) flow/scripts/fill.py $(FINAL).gds $(FINAL)_fill.gds --boxes $(FINAL)_fill_boxes.txt \
+  --keepout $(FILL_KEEPOUT)/keepout.txt
+
 fill: layout
-	$(PYTHON_EXE) flow/scripts/fill.py $(FINAL).gds $(FINAL)_fill.gds --boxes $(FINAL)_fill_boxes.txt
+	$(FILL_KEEPOUT_RUN) || { tail -5 $(FILL_KEEPOUT)/keepout.log; exit 1; }
+	$(FILL_RUN)
 	flow/run.sh run RUN_SCRIPT=$(CURDIR)/flow/scripts/fill_odb.tcl RUN_LOG_NAME_STEM=6_fill_odb
 
 # Slack with the metal fill. Sign-off's extraction leaves dbFill shapes out, so the fill is extracted here as
@@ -142,7 +153,8 @@ signoff-checks: xprop layout-targets scan-sim bist-sim bist-sim-sdf fill-timing 
 signoff: layout
 	status=0; \
 	rm -f $(FINAL)_fill.gds $(FINAL)_fill_boxes.txt $(FINAL)_filled.odb; \
-	$(PYTHON_EXE) flow/scripts/fill.py $(FINAL).gds $(FINAL)_fill.gds --boxes $(FINAL)_fill_boxes.txt || status=1; \
+	$(FILL_KEEPOUT_RUN) || { tail -5 $(FILL_KEEPOUT)/keepout.log; exit 1; }; \
+	$(FILL_RUN) || status=1; \
 	test -s $(FINAL)_fill.gds || exit 1; \
 	flow/run.sh run RUN_SCRIPT=$(CURDIR)/flow/scripts/fill_odb.tcl RUN_LOG_NAME_STEM=6_fill_odb || status=1; \
 	signoff run $(SIGNOFF) -j $(NUM_CORES) --record || status=1; \

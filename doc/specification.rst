@@ -856,6 +856,21 @@ over a macro, and a metal takes none over a macro that draws on it, so over
 the macros only Metal5, TopMetal1 and TopMetal2 are filled. The last two
 columns give fill.py's estimate for the filled GDS of run s3.
 
+Fill beside a wire adds to its capacitance. Extracted as grounded metal, the
+fill of run s16 took setup at the slow corner from -0.072 to -0.247 ns. The
+fill therefore keeps clear of the nets that have little setup margin. Before
+the fill, ``flow/scripts/fill_keepout.tcl`` extracts the final database as
+sign-off does, times it in the functional mode at the slow corner and lists
+the routed wires of every net whose driver has less than 0.3 ns of setup
+slack, which is the 0.175 ns that the fill cost s16 with a margin. fill.py
+then keeps its fill 2 um from those wires on their own layer and 0.5 um clear
+of them on the layers directly above and below. On run s17's database the
+list held 3,617 nets and 145 mm of wire, and the grounded-fill setup was
+-0.102 ns on 20 endpoints (TNS -0.92 ns) instead of -0.247 ns on 42
+(runs/fill_keepout.rst). Keeping the fill clear of the clock nets as well
+gave no further gain and cost hold margin, so the clock nets take fill as
+before.
+
 .. list-table::
    :header-rows: 1
 

@@ -425,6 +425,9 @@ The records:
   before the database was written, the fill timing row tried again.
 - ``run_s17.rst``: the touch-up writing its database before the extraction;
   DRC reports clean, sign-off not ended.
+- ``fill_keepout.rst``: fill kept clear of the wires of nets with less than
+  0.3 ns of setup slack, timed with the fill as grounded metal on s17's
+  database.
 - ``fill_metal2_window.rst``: upright Metal2 fill bars in the narrow gaps
   between vertical wires, and the emptiest Metal2 window.
 

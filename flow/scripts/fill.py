@@ -167,6 +167,22 @@ def window_weights(tiles, window_list):
     return weights
 
 
+# Read the wires of near-critical nets (layer, left, bottom, right, top in um)
+def read_keepout(path, dbu):
+    regions = {}
+    with open(path) as lines:
+        for number, line in enumerate(lines, 1):
+            fields = line.split()
+            if len(fields) != 5:
+                raise SystemExit(f"[fill] FAIL {path}:{number}: expected a layer and four coordinates: {line!r}")
+            left, bottom, right, top = (int(round(float(value) / dbu)) for value in fields[1:])
+            regions.setdefault(fields[0], db.Region()).insert(db.Box(left, bottom, right, top))
+    for region in regions.values():
+        region.merge()
+    log(f"keep-out from {path}: " + ", ".join(f"{name} {region.count()}" for name, region in sorted(regions.items())))
+    return regions
+
+
 def fill_cell(layout, name, boxes):
     cell = layout.cell(name)
     if cell is None:
@@ -264,6 +280,7 @@ class Filler:
         self.macro_region.merge()
         self.report = []
         self.holders = []
+        self.keepout = read_keepout(args.keepout, self.dbu) if args.keepout else {}
 
     def units(self, value):
         return int(round(value / self.dbu))
@@ -305,6 +322,22 @@ class Filler:
                 count += 1
         region.merge()
         log(f"{metal.name}: {count} of {len(self.macro_boxes)} macros draw on the layer and take no fill")
+        return region
+
+    # Keep fill away from near-critical wires on the same layer and off them on the layers next to it,
+    # because fill beside or over a wire adds to its capacitance.
+    def keepout_region(self, metal):
+        names = [each.name for each in METALS]
+        index = names.index(metal.name)
+        region = db.Region()
+        if metal.name in self.keepout:
+            region += self.keepout[metal.name].sized(self.units(self.args.keepout_space))
+        for neighbour in names[max(0, index - 1):index] + names[index + 1:index + 2]:
+            if neighbour in self.keepout:
+                region += self.keepout[neighbour].sized(self.units(self.args.keepout_cover))
+        region.merge()
+        if not region.is_empty():
+            log(f"{metal.name}: {region.area() * self.dbu * self.dbu:.0f} um2 kept free beside near-critical wires")
         return region
 
     def density_of_macros(self, layers):
@@ -437,10 +470,12 @@ class Filler:
         nofill = shapes(self.layout, self.top, [(metal.layer, 23), NO_METAL_FILL])
         slits = shapes(self.layout, self.top, [(metal.layer, 24)], exclude=self.macro_exclude())
         macros = self.macros_on(metal)
+        keepout = self.keepout_region(metal)
         inputs = {"area": area, "drawn": drawn, "trans": trans, "nofill": nofill, "macros": macros,
-                  "slits": slits}
+                  "slits": slits, "keepout": keepout}
         script = f"""
-            var blocked = drawn.sized({space}) + macros.sized({space}) + trans.sized({trans_space}) + nofill;
+            var blocked = drawn.sized({space}) + macros.sized({space}) + trans.sized({trans_space}) + nofill
+                          + keepout;
             _output(free, (area & _tile) - blocked);
             _output(outside, ((drawn - slits) & (_tile - macros)).area);
             _output(inside, ((drawn - slits) & (_tile & macros)).area);
@@ -654,6 +689,11 @@ def main():
     parser.add_argument("--margin", type=float, default=0.03,
                         help="density margin kept from the window limits")
     parser.add_argument("--boxes", help="also write the fill boxes to this text file, for the final database")
+    parser.add_argument("--keepout", help="wire shapes of near-critical nets, kept clear of fill")
+    parser.add_argument("--keepout-space", type=float, default=2.0,
+                        help="distance in um from a near-critical wire to fill on its own layer")
+    parser.add_argument("--keepout-cover", type=float, default=0.5,
+                        help="distance in um from a near-critical wire to fill on the layers above and below")
     args = parser.parse_args()
 
     # Read the design
