@@ -357,6 +357,14 @@ otherwise.
      - 0 (s13's global routes)
      - 0 (sign-off's back-end, front-end and well DRC reports on the filled GDS; density not read)
      - not read
+   * - s18 (clean checkout of commit d27a3de in s17's build folder, ``NUM_CORES=12 make signoff``; every stage kept)
+     - sign-off read to LVS (all pass, slack open), stopped for the fill keep-out
+     - -0.072 (sign-off, slow corner)
+     - -0.37
+     - +0.008
+     - 0 (s13's global routes)
+     - not read
+     - not read
 
 The records:
 
@@ -425,6 +433,8 @@ The records:
   before the database was written, the fill timing row tried again.
 - ``run_s17.rst``: the touch-up writing its database before the extraction;
   DRC reports clean, sign-off not ended.
+- ``run_s18.rst``: make signoff at d27a3de on s17's stages, stopped after
+  LVS for the fill keep-out.
 - ``fill_keepout.rst``: fill kept clear of the wires of nets with less than
   0.3 ns of setup slack, timed with the fill as grounded metal on s17's
   database.
