@@ -663,10 +663,11 @@ cells, fillers, decaps and diodes included. Use it for the chip's LVS.
 
 The SPEF does not include the capacitance of the metal fill, because sign-off's
 extraction leaves the fill out. The project's fill timing check extracts the
-fill as grounded metal. On run s5 that takes setup at the slow corner from
--0.85 to -1.08 ns (74 endpoints), and hold reads +0.080 ns at the slow corner
-and +0.034 ns at the fast corner. Allow for the fill when you read the block's
-margins from the SPEF.
+fill as grounded metal. The fill keeps clear of the wires of nets with less
+than 0.3 ns of setup slack. On run s19 the grounded fill takes setup at the
+slow corner from -0.072 to -0.102 ns (20 endpoints), and hold reads
++0.075 ns at the slow corner and +0.016 ns at the fast corner. Allow for the
+fill when you read the block's margins from the SPEF.
 
 Constraints
 ~~~~~~~~~~~

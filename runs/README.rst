@@ -365,6 +365,14 @@ otherwise.
      - 0 (s13's global routes)
      - not read
      - not read
+   * - s19 (clean checkout of commit 8d9886b in s17's build folder, ``NUM_CORES=12 make signoff``; every stage kept)
+     - fill keep-out, fill, sign-off and own checks: SIGNOFF OPEN (slack open); own checks fail only on their pending rows
+     - -0.072 (sign-off, slow corner); -0.102 with grounded fill
+     - -0.37
+     - +0.008
+     - 0 (s13's global routes)
+     - 0 (sign-off drc and routing, filled GDS)
+     - 1,778,655 (sign-off)
 
 The records:
 
@@ -435,6 +443,8 @@ The records:
   DRC reports clean, sign-off not ended.
 - ``run_s18.rst``: make signoff at d27a3de on s17's stages, stopped after
   LVS for the fill keep-out.
+- ``run_s19.rst``: make signoff of 8d9886b, SIGNOFF OPEN on setup alone,
+  DRC and routing clean, every own check passing but the pending rows.
 - ``fill_keepout.rst``: fill kept clear of the wires of nets with less than
   0.3 ns of setup slack, timed with the fill as grounded metal on s17's
   database.
