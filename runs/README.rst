@@ -413,7 +413,7 @@ The records:
   beside its first stage, with placement pictures coloured by unit (e1).
 - ``clock_leaf_slew.rst``: clock-pin slew from the 1x buffer that ended each
   balance chain (e2).
-- ``handoff.rst``: the hand-off views of runs s4 and s5 and their checks.
+- ``handoff.rst``: the hand-off views of runs s4, s5 and s19 and their checks.
 - ``release_s5.rst``: the release run (s5), its sign-off, the release
   verdict and the own checks.
 - ``signoff_s6.rst``: ``make signoff`` at one commit with every stage kept,

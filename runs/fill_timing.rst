@@ -314,3 +314,21 @@ With signoff still at 1.6d, the parasitics group was run once more on s5's
 sign-off extracted the same design without the fill. The three SPEF files of
 the two runs are the same, apart from the date line (4,626,767 lines each).
 The row stays a tool row.
+
+Retry on run s19
+----------------
+
+Sign-off's parasitics group was run once more with signoff 1.6d on run
+s19's filled database (939,049 fill shapes with the keep-out of
+runs/fill_keepout.rst): ``signoff run signoff/dace_dcf.toml -D
+flow=<scratch flow folder> --only parasitics``, with ``6_final.odb`` in
+that folder being s19's ``6_final_filled.odb``. Sign-off's own copy of the
+database (``final.odb``, 239.2 MB against 219.5 MB without fill) holds the
+fill, and OpenRCX again extracted the same wires as without it::
+
+    [INFO RCX-0442] 100% of 783801 wires extracted
+    [INFO RCX-0045] Extract 108018 nets, 655454 rsegs, 655454 caps, 921015 ccs
+
+Its slow, typical and fast SPEF files equal those of s19's sign-off apart
+from the date line. The row stays a tool row, with the own check's
+-0.102 ns beside it.

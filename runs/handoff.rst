@@ -75,3 +75,46 @@ ran. Every check passed, each first failing on a spoiled copy::
    * - Fast model against the block
      - within 6.40 ps; insertion 1.428 to 1.479 ns (latest), 1.057 to
        1.305 ns (earliest)
+
+Run s19
+-------
+
+``make handoff`` was run in the build folder of run s19 (commit 8d9886b)
+after its ``make signoff`` ended, on its final database (s17's touch-up
+through the final stage), its filled GDS with the fill keep-out and
+sign-off's SPEF of the three corners, from 07:51 to about 08:10. Every
+check passed, each first failing on a spoiled copy::
+
+    ok   check_sdc.py fails on a spoiled SDC: 2 failures
+    ok   check_views.py fails on spoiled views: 7 failures
+    ok   check_model.py fails on a model with one arc scaled: FAIL model.slow.output 282 values, block 3.418 to 4.598 ns, worst difference +359.93 ps at apb_pready (clock rise, data rise), 1 over 10 ps
+    PASS views 10 of 10 checks pass
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - LEF against GDS and netlist
+     - 3,952 by 1,840 um in both; 321 pins (101 on Metal2, 218 on Metal3),
+       333 GDS labels, 0 mismatches; obstructions on Metal1 to Metal5 and
+       23,179 and 23,504 rectangles on TopMetal1 and TopMetal2
+   * - LEF antenna data
+     - 168 of 178 inputs with ANTENNAGATEAREA (the 10 others reach no
+       cell), 141 of 141 outputs with ANTENNADIFFAREA
+   * - Liberty pins against the netlist
+     - 319 pins and 2 supply pins at both corners, 0 mismatches
+   * - Standalone SDC, each mode
+     - no source, procedure or variable; read back in a fresh session
+       without warning
+   * - Slow model against the block
+     - setup, hold, output and insertion arcs within 5.18 ps (output with
+       load); insertion 3.285 to 3.357 ns (latest), 2.518 to 3.103 ns
+       (earliest)
+   * - Fast model against the block
+     - within 5.76 ps; insertion 1.407 to 1.550 ns (latest), 1.129 to
+       1.311 ns (earliest)
+
+The views carry the block's open setup row and the missed clock targets
+(README), so they serve the chip's floorplan, grid, clock tree and checks
+ahead of a signed-off release.

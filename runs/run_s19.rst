@@ -102,6 +102,8 @@ Not run or open
 - Setup stays at -0.072 ns (pending row with its attempts), and the clock
   spread and insertion targets stay missed (pending rows).
 - Sign-off's extraction leaves the fill out (the 'tool:' row); the grounded
-  fill figure is the project's own.
+  fill figure is the project's own. Sign-off's parasitics group, run again
+  on s19's filled database, extracted the same 783,801 wires and wrote the
+  same SPEF files as without the fill (runs/fill_timing.rst).
 - The hand-off views were built from this run's database afterwards
   (runs/handoff.rst).

@@ -11,7 +11,7 @@ clock loads thresholds and settings and runs memory BIST over the 15 macros.
 
 ![layout](runs/layout.png)
 
-The final database of run s15's third attempt, after the touch-up (see below): macros in blue, standard cells in
+The final database of run s19 (see below): macros in blue, standard cells in
 grey by density (fillers and decaps left out), three lane bands from top to
 bottom with samples entering on the west, the lanes' statistic and class
 logic and the inverter in the east column. The dots are the spare clusters.
@@ -24,87 +24,76 @@ block into the chip are in [doc/integration.rst](doc/integration.rst). The RTL
 is frozen: a change now needs a reason from a report, a review or a failing
 test.
 
-The design is not signed off. The latest complete run is s16,
-`NUM_CORES=12 make signoff` from a clean checkout of commit 7841388 in run
-s13's build folder, in which every stage kept its key (s13's stages to
-routing, s14's ECO, and s15's touch-up and final stage). The fill, the
+The design is not signed off. The latest complete run is s19,
+`NUM_CORES=12 make signoff` from a clean checkout of commit 8d9886b in run
+s17's build folder, in which every stage kept its key (s13's stages to
+routing, s14's ECO, and s17's touch-up and final stage). The fill, the
 complete sign-off and every own check ran as one command. It gives
 
-    SIGNOFF FAIL dace_dcf (not signed off): 25 passed; failed: routing, drc; open: slack; not applicable: lock, frozen, rebuilt, levels, faults, record
+    SIGNOFF OPEN dace_dcf (not signed off): 27 passed; open: slack; not applicable: lock, frozen, rebuilt, levels, faults, record
 
-Setup is -0.072 ns at the slow corner on 15 endpoints (TNS -0.37 ns) and
-hold +0.008 ns, as in s14. s14's two misses are gone: slew, capacitance
-and parasitics pass. LVS, antenna, IR drop (0.64%), power, clocks and
-gate simulation pass (runs/run_s16.rst, runs/signoff.csv written by that
-run's `signoff run --record`).
-
-DRC of the filled GDS (20 Metal2 and Metal3 width and notch markers) and
-sign-off's routing check (17 Metal2 spacing and 19,617 min-area markers)
-fail because the touch-up wrote its database after its own extraction,
-which orders every wire into continuous paths, with zero extensions at
-some corners, and drops the router's patches. s14's ECO wrote its database
-before extracting and passed both. Commit 36b5a5c writes the touch-up's
-database before the extraction. Run s17, `NUM_CORES=12 make signoff`
-at that commit in a copy of s13's build folder, repeated the touch-up with
-the same routes and timing (runs/run_s17.rst). Its kit DRC decks for the
-back end, front end and wells hold no marker on the filled GDS, and its
-LVS, IR, parasitics, electrical and the other groups that had ended pass,
-with slack open as above; its density deck, routing check and own checks
-had not ended when this commit was made, so s17 has no verdict.
+Setup is -0.072 ns at the slow corner on 15 endpoints (TNS -0.37 ns), the
+one open sign-off item, and hold +0.008 ns. DRC and density on the filled
+GDS, sign-off's routing check, LVS, antennas, slew and capacitance,
+parasitics, IR drop (0.64%), power, clocks and gate simulation pass
+(runs/run_s19.rst, runs/signoff.csv written by that run's `signoff run
+--record`). Every own check passes except the clock spread and insertion
+targets and the timing with the fill extracted as grounded metal, which
+stand on their pending rows. make therefore ends with exit status 1.
 
 Lock is N/A in these runs because a clean clone has no locked copy beside
 it; signoff/dace_dcf.limits.toml is identical to the locked file. A full
 rebuild takes about 4.5 hours to the routed database on this machine, and
 `make signoff` from an empty build folder about 12 hours (the sum of the
-stage times of runs s13 to s16), so the one-command verdict relies on a
+stage times of runs s13 to s19), so the one-command verdict relies on a
 build folder whose stages match. Release 1.0 is run s5 (runs/release_s5.rst), and `signoff run
 --release` on it gives SIGNOFF FAIL with slack and electrical failed,
 since a release allows no open item.
 
 ## Targets and results
 
-Every figure comes from run s16 unless its row names another run:
-`NUM_CORES=12 make signoff` from a clean checkout of commit 7841388,
+Every figure comes from run s19 unless its row names another run:
+`NUM_CORES=12 make signoff` from a clean checkout of commit 8d9886b,
 read from its sign-off (runs/signoff.csv, written by `signoff run
 --record`), its own checks and its logs. Its stages are those of runs s13
-(synthesis to routing, a full rebuild of 04ffb77), s14 (the ECO) and s15
+(synthesis to routing, a full rebuild of 04ffb77), s14 (the ECO) and s17
 (the touch-up and final stage), kept because their inputs had the same
 content. Rows that name s7 or s9 give figures that later logs no longer
 hold. Bench, coverage and mutant figures are also CI's.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Throughput | 3 samples per cycle, 345 Msamples/s | 3.0 per cycle, 344.83 Msamples/s | bench `workload`, s16 and CI |
-| Latency | at most 16 cycles, the same for every sample | 16 minimum, 16 maximum | bench `workload`, s16 and CI |
-| Testbench | every run passes on the RTL | 14 of 14 items | sign-off `bench`, s16 |
-| Coverage | 90% of lines and branches | pass, 3 of 3 items; 99.2% of lines and 97.3% of branches in s9 (the RTL and bench are unchanged since) | sign-off `coverage`, s16 (figures s9) |
-| Mutants | 26 of 30, and 14 of 20 in control logic | pass, 2 of 2 items, with two survivors: the BIST controller's `bist_ren` and lane 1's `fetch_even` stuck at 1, which only raise a macro's read enable in its write cycles, so no output changes (runs/run_s16.rst) | sign-off `mutants`, s16 and CI |
-| Size, structure, equivalence, RTL match, crossings | pass | pass | sign-off `size`, `structure`, `equiv`, `rtl`, `crossings`, s16 |
-| Gate simulation | every run passes on both netlists | 20 of 20 | sign-off `gatesim`, s16 |
-| Utilization | 53% plus or minus 1 point, final database | 53.43% (standard cells and macros over the core, without fillers and decaps) | own check, s16 |
-| Scan | at least eight balanced chains, shift on the final netlist | 8 chains, 11,715 flops; both patterns shift through every chain on the final netlist, after a broken chain was shown to fail | `scripts/scan_shift_sim.py`, s16 |
-| Memory BIST on the final netlist | passes, a planted fault reported on its macro | passes on the routed netlist with unit delays, and a planted stuck-at fault sets only its macro's bit, after a wrong expectation was shown to fail (s16); with the routed delays of the slow and fast corners (SDF) it passes on s16's database with the script of commit 6638b94 (s16's own run stopped on a diode that the script took for a missing instance, see runs/run_s16.rst); the failing address is not reported (no address register) | `make bist-sim`, `make bist-sim-sdf`, s16 |
+| Throughput | 3 samples per cycle, 345 Msamples/s | 3.0 per cycle, 344.83 Msamples/s | bench `workload`, s19 and CI |
+| Latency | at most 16 cycles, the same for every sample | 16 minimum, 16 maximum | bench `workload`, s19 and CI |
+| Testbench | every run passes on the RTL | 14 of 14 items | sign-off `bench`, s19 |
+| Coverage | 90% of lines and branches | pass, 3 of 3 items; 99.2% of lines and 97.3% of branches in s9 (the RTL and bench are unchanged since) | sign-off `coverage`, s19 (figures s9) |
+| Mutants | 26 of 30, and 14 of 20 in control logic | pass, 2 of 2 items, with two survivors: the BIST controller's `bist_ren` and lane 1's `fetch_even` stuck at 1, which only raise a macro's read enable in its write cycles, so no output changes (runs/run_s16.rst) | sign-off `mutants`, s19 and CI |
+| Size, structure, equivalence, RTL match, crossings | pass | pass | sign-off `size`, `structure`, `equiv`, `rtl`, `crossings`, s19 |
+| Gate simulation | every run passes on both netlists | 20 of 20 | sign-off `gatesim`, s19 |
+| Utilization | 53% plus or minus 1 point, final database | 53.43% (standard cells and macros over the core, without fillers and decaps) | own check, s19 |
+| Scan | at least eight balanced chains, shift on the final netlist | 8 chains, 11,715 flops; both patterns shift through every chain on the final netlist, after a broken chain was shown to fail | `scripts/scan_shift_sim.py`, s19 |
+| Memory BIST on the final netlist | passes, a planted fault reported on its macro | passes on the routed netlist with unit delays and with the routed delays of the slow and fast corners (SDF), and a planted stuck-at fault sets only its macro's bit, after a wrong expectation was shown to fail; the failing address is not reported (no address register) | `make bist-sim`, `make bist-sim-sdf`, s19 |
 | Global routing | no overflow | 0 overflow, 20.06% of resources | s7 (s13 reproduced s7's stages) |
-| Detailed routing | no marker | 0 markers from the router after the first route, the ECO's route and the touch-up's two routes; sign-off's routing check fails (17 Metal2 spacing, 19,617 min-area and 4 non-sufficient metal overlap markers), since the touch-up wrote its database after its extraction (see above; s14 passed) | s13 to s15, sign-off `routing`, s16 |
-| Setup and hold, routed and extracted | not negative in every mode and corner | func and mbist setup -0.072 ns at the slow corner (15 endpoints, TNS -0.37 ns; the inverter's divider stage, `u_inverter.s3_remainder[8]`, then lane 0's mean accumulator at -0.059 ns); hold met in every mode and corner (worst +0.008 ns, fast corner) | sign-off `slack`, s16 |
-| Slew, capacitance, fanout | within Liberty and the SDC | pass, 28 of 28 items | sign-off `electrical`, s16 |
-| Clocks | port registers within 0.5 ns of the mean; clock-pin slew 150 ps at typical | pass in every mode and corner, 21 of 21 items | sign-off `clocks`, s16 |
-| Clock spread and insertion | 0.5 ns spread at each corner, 3.0 ns insertion | core_clk flops spread 0.681 ns slow (over), 0.369 ns fast, macros 0.438 ns slow; insertion 3.442 ns slow (mean 3.065 ns, over), 1.582 ns fast; apb_clk spread 0.349 ns slow, insertion 3.469 ns slow with its scan delay (mean 3.292 ns, over), 1.457 ns fast | own check, s16 |
-| Decap | at least 4% of the cell area, in the channels and at the clock buffers | decap cells hold 163.6% of the cell area (the decap step's share and the decaps that fill the row gaps), a decap within 10 um of 99.2% of the clock buffers, and in every lane's channel | own check, s16 |
-| Spare cells | every cell within 150 um of a cluster | 127.1 um worst | own check, s16 |
-| TopMetal2 wide-line spacing (TM2.bR) | 5 um | 42 um closest, in the database and in the filled GDS | own check, s16 |
-| Macro pins fed only by flops without asynchronous reset | required | none with one, on the final netlist (597 flops feed macro pins) | `scripts/check_macro_fanin.py`, s16 |
-| Hand-off views and their checks | every view agrees with the others; models within 10 ps of the block's timing | every check passes: LEF, GDS, netlist and models agree (10 of 10 view checks), standalone SDC for each mode read back clean, slow and fast models within 6.4 ps of the block | `make handoff`, s5 (not built again since) |
-| Timing on the filled database | as above, with the fill | sign-off's extraction leaves the fill out (tried again with signoff 1.6d on s16's filled database: the same 783,801 wires and SPEF files as without fill); with the fill extracted as grounded metal, setup -0.247 ns slow on 42 endpoints, hold +0.074 ns slow and +0.016 ns fast | `make fill-timing`, s16 |
-| Antennas | none | none | sign-off `antenna`, s16 |
-| LVS on the filled GDS | clean | clean, 11 of 11 items | sign-off `lvs`, s16 |
-| DRC and density on the filled GDS | clean | fail: 20 markers, Metal2 width (4), Metal2 space or notch (10) and Metal3 width (6), all at wire corners that the touch-up's extraction left without extension; density and the other rules clean (the extra rules left out, as at a release); s14 was clean | sign-off `drc`, s16 |
-| Parasitics | every loaded net extracted whole | pass, 3 of 3 items | sign-off `parasitics`, s16 |
-| Grid | every supply pin on a connected supply net | pass | sign-off `grid`, s16 |
-| Placement | legal, with taps | pass | sign-off `placement`, s16 |
-| Power | on the peak workload, at the signed-off period | pass; 105.8 mW | sign-off `power`, s16 |
-| Macros | in the die, on the grid, views agreeing | pass, 11 of 11 items | sign-off `macros`, s16 |
-| Static IR drop | 1.6% per rail at the peak workload | pass; 0.64% (7.63 mV) on VDD, 0.61% on VSS | sign-off `ir`, s16 |
+| Detailed routing | no marker | 0 markers from the router after the first route, the ECO's route and the touch-up's two routes; sign-off's routing check: 0 violations, 0 shorts, 0 of 108,018 signal nets open | s13 to s17, sign-off `routing`, s19 |
+| Setup and hold, routed and extracted | not negative in every mode and corner | func and mbist setup -0.072 ns at the slow corner (15 endpoints, TNS -0.37 ns; the inverter's divider stage, `u_inverter.s3_remainder[8]`, then lane 0's mean accumulator at -0.059 ns); hold met in every mode and corner (worst +0.008 ns, fast corner) | sign-off `slack`, s19 |
+| Slew, capacitance, fanout | within Liberty and the SDC | pass, 28 of 28 items | sign-off `electrical`, s19 |
+| Clocks | port registers within 0.5 ns of the mean; clock-pin slew 150 ps at typical | pass in every mode and corner, 21 of 21 items | sign-off `clocks`, s19 |
+| Clock spread and insertion | 0.5 ns spread at each corner, 3.0 ns insertion | core_clk flops spread 0.681 ns slow (over), 0.369 ns fast, macros 0.438 ns slow; insertion 3.442 ns slow (mean 3.065 ns, over), 1.582 ns fast; apb_clk spread 0.349 ns slow, insertion 3.469 ns slow with its scan delay (mean 3.292 ns, over), 1.457 ns fast | own check, s19 |
+| Decap | at least 4% of the cell area, in the channels and at the clock buffers | decap cells hold 163.6% of the cell area (the decap step's share and the decaps that fill the row gaps), a decap within 10 um of 99.2% of the clock buffers, and in every lane's channel | own check, s19 |
+| Spare cells | every cell within 150 um of a cluster | 127.1 um worst | own check, s19 |
+| TopMetal2 wide-line spacing (TM2.bR) | 5 um | 42 um closest, in the database and in the filled GDS | own check, s19 |
+| Macro pins fed only by flops without asynchronous reset | required | none with one, on the final netlist (597 flops feed macro pins) | `scripts/check_macro_fanin.py`, s19 |
+| Hand-off views and their checks | every view agrees with the others; models within 10 ps of the block's timing | every check passes: LEF, GDS, netlist and models agree (10 of 10 view checks), standalone SDC for each mode read back clean, slow and fast models within 5.8 ps of the block | `make handoff`, s19 (after its `make signoff`) |
+| Timing on the filled database | as above, with the fill | sign-off's extraction leaves the fill out (tried again with signoff 1.6d on s19's filled database: the same 783,801 wires and SPEF files as without fill, runs/fill_timing.rst); with the fill extracted as grounded metal and kept clear of nets with less than 0.3 ns of setup slack, setup -0.102 ns slow on 20 endpoints (s16 without the keep-out: -0.247 ns on 42), hold +0.075 ns slow and +0.016 ns fast | `make fill-timing`, s19 |
+| Antennas | none | none | sign-off `antenna`, s19 |
+| LVS on the filled GDS | clean | clean, 11 of 11 items | sign-off `lvs`, s19 |
+| DRC and density on the filled GDS | clean | clean: 590 KLayout rules and the density deck, 0 markers (the extra rules left out, as at a release) | sign-off `drc`, s19 |
+| Parasitics | every loaded net extracted whole | pass, 3 of 3 items | sign-off `parasitics`, s19 |
+| Grid | every supply pin on a connected supply net | pass | sign-off `grid`, s19 |
+| Placement | legal, with taps | pass | sign-off `placement`, s19 |
+| Power | on the peak workload, at the signed-off period | pass; 105.8 mW | sign-off `power`, s19 |
+| Macros | in the die, on the grid, views agreeing | pass, 11 of 11 items | sign-off `macros`, s19 |
+| Static IR drop | 1.6% per rail at the peak workload | pass; 0.64% (7.63 mV) on VDD, 0.61% on VSS | sign-off `ir`, s19 |
 
 The release run, `signoff run signoff/dace_dcf.toml --release -j 8` on s5's
 build at commit da36f42 (records and signoff/pending changed after df4dbec):
@@ -126,42 +115,32 @@ constraints for each mode with their crossings listed, and a flow that runs
 from synthesis through scan, tie sharing, a planned clock trunk with split
 clock gates and balanced leaves, repair on the global routes, routing with
 antenna repair, decap and spare cells, an ECO on the routed database and a
-touch-up after it, to a filled GDS and a database with the fill. On s16 the
-antennas, slew and capacitance, parasitics, hold in every mode and corner,
-LVS on the filled GDS, the clocks, IR drop, power, utilization, decap,
-spares and the TopMetal2 spacing pass. The hand-off views and their checks
-passed on s5 and were not built again since.
+touch-up after it, to a filled GDS and a database with the fill kept clear
+of near-critical nets. On s19 DRC and density on the filled GDS, the
+routing check, LVS, the antennas, slew and capacitance, parasitics, hold in
+every mode and corner, the clocks, IR drop, power, gate simulation,
+utilization, decap, spares, the TopMetal2 spacing, scan shift and memory
+BIST on the final netlist with routed delays pass. The hand-off views
+were built from s19 and pass their checks (runs/handoff.rst).
 
 Open:
 
-- DRC and sign-off's routing check on s16 (see above). The cause is fixed
-  in the touch-up (commit 36b5a5c), which changes only that stage's key.
-  On s17 the kit's back-end, front-end and well decks hold no marker;
-  the density deck and the routing check were not read. These two are
-  not written as pending rows, since the fix
-  removes their cause and a row with nothing under it fails sign-off.
 - Setup (pending row): -0.072 ns at the slow corner on 15 endpoints in s14
-  to s16 (s9: -0.144 ns, s7: -0.311 ns). The ECO's far-load split removed
+  to s19 (s9: -0.144 ns, s7: -0.311 ns). The ECO's far-load split removed
   s9's worst path (lane 0's context register); the worst paths are now the
   inverter's divider stage and lane 0's mean accumulator, whose stages are
   clocked within 0.07 ns of each other (s13), so the miss is logic and
-  wire.
+  wire. No new setup attempt was made after s13.
 - Clock spread and insertion (own check, pending rows): core_clk flops
   spread 0.681 ns and the latest is clocked 3.442 ns after the port at the
   slow corner, against 0.5 and 3.0 ns, and apb_clk's flops 3.469 ns with
   the scan delay.
-- Timing with the fill (own check, 'tool:' pending row): setup -0.247 ns at
-  the slow corner with the fill extracted as grounded metal. Sign-off's
-  extraction leaves the metal fill out (a tool limitation, tried again with
-  signoff 1.6d on s16's filled database).
-- Memory BIST with routed delays: s16's own run failed in the script,
-  which took the touch-up's diode `touchup_antenna_0` for a missing
-  instance. The script now takes diodes by master, and the run passes on
-  s16's database at both corners, outside the one-command run.
-- The one-command verdict: no `make signoff` at one commit has yet ended
-  with only rows that the requirements let stand. The next `make signoff`
-  at this commit in a build folder whose stages match through the final
-  stage runs the fill, sign-off and own checks, about 2.5 hours.
+- Timing with the fill (own check, 'tool:' pending row): setup -0.102 ns at
+  the slow corner on 20 endpoints with the fill extracted as grounded
+  metal, 0.03 ns below the figure without fill, after the fill keep-out
+  around near-critical nets (runs/fill_keepout.rst; -0.247 ns before).
+  Sign-off's extraction leaves the metal fill out (a tool limitation,
+  tried again with signoff 1.6d on s19's filled database).
 - Memory BIST has no failing-address register, so a BIST failure names its
   macro only.
 - Two surviving mutants, the BIST controller's read enable and lane 1's
@@ -203,7 +182,7 @@ check on the synthesized netlist. It took 25 to 40 minutes at 8 threads on this 
 | `make layout` | the whole flow to the final database and GDS, the ECO included (when the ECO stops, or leaves setup or hold worse than before it, the final stage takes the routed database and `make signoff` fails at its end) |
 | `make eco` | the flow to the routed database and the ECO on it (repair on sign-off's corner parasitics, legalization and routing of the changed nets, antenna repair) |
 | `make layout` stage `touchup` | `flow/run.sh touchup`: on the ECO's database, moves antenna diodes placed far from their macro pins and routes again the nets that the extraction splits, then routes, extracts and checks; when a check fails the final stage takes the ECO's database and `make signoff` fails at its end |
-| `make fill` | the density fill into `6_final_fill.gds`, and the same fill into `6_final_filled.odb` |
+| `make fill` | the fill keep-out (the wires of nets with less than 0.3 ns of setup slack), the density fill into `6_final_fill.gds`, and the same fill into `6_final_filled.odb` |
 | `make fill-timing` | setup and hold with the fill extracted as grounded metal, at the slow and fast corners |
 | `make bist-sim` | memory BIST through APB on the final netlist, with a planted fault first checked against the wrong macro |
 | `make bist-sim-sdf` | memory BIST on the final netlist with the routed delays of the slow and fast corners |
