@@ -489,13 +489,13 @@ through the macros' BIST ports. You run it through the APB port as below.
      - OKAY, or PSLVERR if a lane is not idle or BIST or the clear runs
    * - 3
      - read TEST_STATUS (0x010) until bit 1 (BIST done) is set
-     - about 5,200 core cycles (45 us)
+     - 5,124 core cycles (44.6 us) from the start
    * - 4
      - read TEST_STATUS bit 3 (any fail) and BIST_FAIL (0x014)
      - 0 and 0 on good memories
    * - 5
      - write 0x2 to TEST_CONTROL and read TEST_STATUS until bit 2 (clear done) is set
-     - about 520 core cycles (4.5 us)
+     - 516 core cycles (4.5 us) from the start
    * - 6
      - load the thresholds and lane settings and enable the lanes
      -

@@ -183,19 +183,31 @@ APB access
 ----------
 
 The port is APB3 with wait states. Every access to a register crosses into the
-core domain and back, so ``apb_pready`` rises 4 to 8 apb_clk cycles after the
-access phase starts. The first access after an APB reset can take up to 14
-cycles, because the APB side waits until the core has dropped the acknowledge
-of an access that the reset cut short. An access that meets a core reset
-ends within 12 cycles, and the first access after a core reset waits until the
-core-in-reset flag has cleared and then completes normally. The access ends with ``apb_pslverr`` high, and has no
-effect, in these cases:
+core domain and back, so ``apb_pready`` rises after 4 to 8 wait states
+(access-phase cycles with ``apb_pready`` low) at the rated clocks. At other
+clock ratios the count follows the crossing, for example 7 to 16 in test mode
+with one 40 ns clock on both ports.
+
+The first access after an APB reset can be set up in the first apb_clk cycle
+after ``apb_rst_n`` rises. It has up to 15 wait states, because the APB side
+leaves reset two apb_clk edges after the pin and then waits until the core's
+acknowledge has been low for eight cycles, so that the acknowledge of an
+access that the reset cut short is not taken for the new one.
+
+An access that meets a core reset ends within 12 wait states. An access that
+starts while the core-in-reset flag is set ends with PSLVERR and has no
+effect, or waits until the flag clears and then completes normally. An access
+set up after ``core_rst_n`` has risen completes normally.
+
+The access ends with ``apb_pslverr`` high, and has no effect, in these cases:
 
 - the address is not in the register map, or a read-only register is written;
-- the core is in reset, or enters reset before the access completes;
+- the core is in reset, or enters reset before the access completes (a
+  THR_DATA write that a core reset meets may still have stored its threshold);
 - the access is not allowed in the current state, as each register says.
 
-Reads return 0 in the bits that the map does not define.
+Reads return 0 in the bits that the map does not define, and writes ignore
+them.
 
 Registers
 ---------
@@ -302,15 +314,17 @@ THR_INDEX and THR_DATA
 STATE_INDEX and STATE_DATA
    A write of STATE_INDEX reads the selected bin's 128-bit word into
    STATE_DATA before the access completes. It ends with PSLVERR, and reads
-   nothing, unless the lane is idle and BIST and the clear are not running.
+   nothing, unless the lane is idle and BIST and the clear are not running. A
+   write with lane 3 ends with PSLVERR.
 
 TEST_CONTROL
    Writing 1 to bit 0 starts BIST and writing 1 to bit 1 starts the clear. A
    start is accepted only when every lane is idle and neither runs, and a
    write with both bits set or with a start that isn't accepted ends with
-   PSLVERR. A write of 0 has no effect. BIST takes about 5,200 core cycles and
-   the clear about 520. The done bits of TEST_STATUS clear when the next start
-   is accepted, and BIST_FAIL clears when BIST starts.
+   PSLVERR. A write of 0 has no effect. The done bit of TEST_STATUS rises 5,124
+   core cycles after the core takes a BIST start, and 516 after a clear start.
+   The done bits clear when the next start is accepted, and BIST_FAIL clears
+   when BIST starts.
 
 Requests that meet
 ------------------
@@ -331,7 +345,7 @@ Requests that meet
    * - BIST or the clear and a lane or APB
      - A start needs every lane idle. While either runs, LANE_ENABLE writes, THR_DATA accesses, STATE_INDEX writes and starts end with PSLVERR. Other registers can be accessed.
    * - APB access and a core reset
-     - An access that completes while the synchronized core-in-reset flag is set ends with PSLVERR. An access whose acknowledge crossed before the reset took effect ends OKAY, and the reset then clears what it wrote.
+     - An access that completes while the synchronized core-in-reset flag is set ends with PSLVERR. An access whose acknowledge crossed before the reset took effect ends OKAY. The reset then clears the registers that it wrote, but a threshold stays written.
    * - APB access and an APB reset
      - The access either completes in the core in full or has no effect. The APB side starts no new access until the core has dropped its acknowledge.
    * - LANE_CONFIG write and samples in flight

@@ -627,8 +627,9 @@ reset the core.
 
 The core-in-reset flag is the core's synchronized reset, passed through a
 two-flop apb_clk synchronizer before any APB logic uses it. While the flag is
-set, every APB access ends with PSLVERR, and a pending access to the core ends
-with PSLVERR as soon as the flag is seen. The minimum reset length lets the
+set, an APB access ends with PSLVERR or waits for the flag to clear, as the
+dace-dcf interface describes, and a pending access to the core ends with
+PSLVERR as soon as the flag is seen. The minimum reset length lets the
 flag rise before the core's reset releases, so that no access can cross into a
 core that has just left reset. After its reset the core side of the handshake
 waits for the request to be low before it takes a new one, so a stale request

@@ -43,7 +43,7 @@ module dace_dcf_tb;
   localparam int  APB_MIN_WAITS = 4;
   localparam int  APB_MAX_WAITS = 8;
   localparam int  APB_MAX_WAITS_CORE_RESET = 12;
-  localparam int  APB_MAX_WAITS_APB_RESET = 14;
+  localparam int  APB_MAX_WAITS_APB_RESET = 15;
 
   // APB access outcome
   localparam int DONE    = 0;
