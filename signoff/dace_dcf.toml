@@ -12,6 +12,12 @@ synth = "$flow/results/ihp-sg13g2/dace_dcf/base/1_2_yosys.v"
 odb = "$flow/results/ihp-sg13g2/dace_dcf/base/6_final.odb"
 gds = "$flow/results/ihp-sg13g2/dace_dcf/base/6_final_fill.gds"
 
+# Power and IR drop over the workload's traffic alone, all lanes valid every cycle, leaving out the clear
+# and register writes before it
+[power]
+from_ns = "traffic_start_ns"
+to_ns = "traffic_end_ns"
+
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 

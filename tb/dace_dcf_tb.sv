@@ -179,6 +179,8 @@ module dace_dcf_tb;
   int last_result_cycle;
   int result_sum;
   int result_total[$];
+  realtime traffic_start;
+  realtime traffic_end;
 
   // longest wait of an access started right after a reset
   int first_waits_max;
@@ -307,6 +309,11 @@ module dace_dcf_tb;
       $display("FIGURE latency_max_cycles %0d", latency_max);
       $display("FIGURE latency_min_cycles %0d", latency_min);
       if (latency_max < 0) fail("no result seen, so no latency measured");
+
+      // bound the power window to the samples
+      if (traffic_start < 0) fail("no valid sample driven, so no traffic window");
+      $display("FIGURE traffic_start_ns %0d", longint'(traffic_start));
+      $display("FIGURE traffic_end_ns %0d", longint'(traffic_end));
     end
     if (fail_count == 0) $display("BENCH PASS");
     else $display("BENCH FAIL %0d check(s) failed in %s", fail_count, test_name);
@@ -382,6 +389,10 @@ module dace_dcf_tb;
       in_oblique = {$urandom, $urandom};
       in_bin     = $urandom;
       in_flags   = $urandom;
+    end
+    if (in_valid != '0) begin
+      if (traffic_start < 0) traffic_start = $realtime;
+      traffic_end = $realtime;
     end
     history_valid[slot] = in_valid;
     history_bin[slot]   = in_bin;
@@ -1886,6 +1897,8 @@ module dace_dcf_tb;
     first_result_cycle = -1;
     last_result_cycle = -1;
     result_sum = 0;
+    traffic_start = -1;
+    traffic_end = -1;
     known_density = 90;
     known_stop = 0;
     known_after_reset = 0;
