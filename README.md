@@ -91,9 +91,9 @@ hold. Bench, coverage and mutant figures are also CI's.
 | Parasitics | every loaded net extracted whole | pass, 3 of 3 items | sign-off `parasitics`, s19 |
 | Grid | every supply pin on a connected supply net | pass | sign-off `grid`, s19 |
 | Placement | legal, with taps | pass | sign-off `placement`, s19 |
-| Power | on the peak workload, at the signed-off period | pass; 105.8 mW | sign-off `power`, s19 |
+| Power | on the peak workload, at the signed-off period | 105.8 mW averaged over the whole workload run, whose lanes are valid in 69% of its cycles; the window over the traffic alone (first to last valid sample) is set in signoff/dace_dcf.toml and not yet measured on a final database | sign-off `power`, s19 |
 | Macros | in the die, on the grid, views agreeing | pass, 11 of 11 items | sign-off `macros`, s19 |
-| Static IR drop | 1.6% per rail at the peak workload | pass; 0.64% (7.63 mV) on VDD, 0.61% on VSS | sign-off `ir`, s19 |
+| Static IR drop | 1.6% per rail at the peak workload | 0.64% (7.63 mV) on VDD, 0.61% on VSS at s19's whole-run power; at the traffic's power not yet measured on a final database | sign-off `ir`, s19 |
 
 The release run, `signoff run signoff/dace_dcf.toml --release -j 8` on s5's
 build at commit da36f42 (records and signoff/pending changed after df4dbec):
@@ -141,6 +141,12 @@ Open:
   around near-critical nets (runs/fill_keepout.rst; -0.247 ns before).
   Sign-off's extraction leaves the metal fill out (a tool limitation,
   tried again with signoff 1.6d on s19's filled database).
+- Power and IR drop at the peak workload: sign-off now takes the power
+  over the workload's traffic alone (from its first to its last valid
+  sample, all lanes valid every cycle). s19's 105.8 mW and 0.64% were
+  averaged over the whole run, a third of which is the clear and register
+  writes, so they understate the peak. The final database for a new
+  measurement has not been rebuilt since the machine was replaced.
 - Memory BIST has no failing-address register, so a BIST failure names its
   macro only.
 - Two surviving mutants, the BIST controller's read enable and lane 1's
