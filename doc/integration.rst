@@ -210,9 +210,11 @@ sign-off's IR-drop analysis feeds it there alone.
 
 The static IR-drop requirement is 2% of the supply at 1.25 times the peak
 workload's power. Static drop scales with current, so this is 1.6% at the
-peak. On run s5 the peak workload draws 108.2 mW at the typical corner (about
-90 mA), and sign-off measured the drop inside the block, with ideal supplies at
-the six TopMetal2 taps of each rail, at 0.65% on ``VDD`` and 0.63% on ``VSS``.
+peak. The peak workload draws 129.2 mW at the typical corner (about
+108 mA), read by sign-off over the workload's traffic alone on run s20's
+routed database before the ECO, an estimate of the final database's figure.
+With ideal supplies at the six TopMetal2 taps of each rail sign-off measured
+the drop inside the block at 0.77% on ``VDD`` and 0.74% on ``VSS``.
 In a hierarchy the drops of the levels add, so the chip's grid, from its
 supply to the block's taps, must stay within the rest.
 
@@ -221,18 +223,18 @@ supply to the block's taps, must stay within the rest.
 
    * - Rail
      - Limit at the peak
-     - Block, run s5
+     - Block, run s20
      - Left for the chip's grid
    * - VDD
      - 1.6% (19.2 mV)
-     - 0.65% (7.80 mV)
-     - 0.95% (11.4 mV)
+     - 0.77% (9.24 mV)
+     - 0.83% (10.0 mV)
    * - VSS
      - 1.6% (19.2 mV)
-     - 0.63% (7.51 mV)
-     - 0.97% (11.7 mV)
+     - 0.74% (8.82 mV)
+     - 0.86% (10.4 mV)
 
-At 1.25 times the peak, the chip's share is 1.19% on ``VDD`` and 1.22% on
+At 1.25 times the peak, the chip's share is 1.04% on ``VDD`` and 1.08% on
 ``VSS``.
 
 Clocks

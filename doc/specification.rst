@@ -797,15 +797,16 @@ s2).
 
 Metal5 straps are built over the macros only, because the rest of the grid
 already holds the drop far below its limit and Metal5 is the only signal
-layer that crosses the macro rows. At the peak workload's 108 mW (run s3,
-sign-off's power at the typical corner) the block draws about 90 mA at 1.2 V.
+layer that crosses the macro rows. At the peak workload's 129 mW (sign-off's
+power at the typical corner over the workload's traffic, run s20's routed
+database before the ECO) the block draws about 108 mA at 1.2 V.
 About 1.28 m of standard-cell row carries it (2,671,796 sites of 0.48 um in
-run s2), so a Metal1 rail, shared by two rows, takes about 0.14 uA per um. A
+run s2), so a Metal1 rail, shared by two rows, takes about 0.17 uA per um. A
 0.44 um rail at 0.135 ohm per square (0.31 ohm per um) fed by via stacks
-under TopMetal1 straps 101.34 um apart drops j r L^2 / 8 = 0.06 mV in the
+under TopMetal1 straps 101.34 um apart drops j r L^2 / 8 = 0.07 mV in the
 middle of a segment, under 0.01% of the supply, and still under 0.1% where
 the local current is ten times the mean. The drop that sign-off measured on
-run s3, 7.8 mV on VDD and 7.5 mV on VSS, lies in TopMetal1 and TopMetal2
+run s20, 9.2 mV on VDD and 8.8 mV on VSS, lies in TopMetal1 and TopMetal2
 between the six taps. Metal5 straps of 2 um at a 30 um pitch over the whole
 core would add about 6% to the east-west conductance of the 8 um TopMetal2
 straps (0.0145 ohm per square), which lowers that drop by about 0.4 mV, while
@@ -1027,7 +1028,7 @@ filled GDS; run s14 predates the touch-up stage.
      - 42 um, the gap between 8 um straps on a 50 um half pitch, in the database and in the filled GDS (run s14)
    * - static IR drop per rail at the peak workload's power
      - under 1.6%, which is 2% at 1.25 times that power
-     - 0.64% on VDD at 105.8 mW (run s14; run s9: 0.64% on VDD and 0.61% on VSS)
+     - 0.77% on VDD and 0.74% on VSS at 129.2 mW, the workload's traffic (run s20's routed database before the ECO, an estimate; run s19 averaged over the whole run: 0.64% at 105.8 mW)
 
 Run s14 misses two targets: the core_clk spread at the slow corner, by
 0.18 ns, and the insertion delay at the slow corner, by 0.45 ns on core_clk

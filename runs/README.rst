@@ -373,6 +373,14 @@ otherwise.
      - 0 (s13's global routes)
      - 0 (sign-off drc and routing, filled GDS)
      - 1,778,655 (sign-off)
+   * - s20 (clean checkout of commit 3eaf420, empty build folder after the machine was replaced, ``NUM_CORES=12 make layout``; stopped after the route stage)
+     - routed (route stage); sign-off's slack, power and IR on that database with the traffic window of c1b287c: power 129.25 mW, IR 0.77%
+     - global routes -0.78 after repair; -0.356 (sign-off, slow corner, before the ECO)
+     - not read
+     - -0.098 (sign-off, fast corner, before the ECO)
+     - 0
+     - 0 (router markers after the antenna rounds)
+     - not read
 
 The records:
 
@@ -445,6 +453,8 @@ The records:
   LVS for the fill keep-out.
 - ``run_s19.rst``: make signoff of 8d9886b, SIGNOFF OPEN on setup alone,
   DRC and routing clean, every own check passing but the pending rows.
+- ``run_s20.rst``: rebuild to the routed database on a replaced machine,
+  s13's figures repeated; power and IR drop over the workload's traffic.
 - ``fill_keepout.rst``: fill kept clear of the wires of nets with less than
   0.3 ns of setup slack, timed with the fill as grounded metal on s17's
   database.

@@ -46,7 +46,10 @@ it; signoff/dace_dcf.limits.toml is identical to the locked file. A full
 rebuild takes about 4.5 hours to the routed database on this machine, and
 `make signoff` from an empty build folder about 12 hours (the sum of the
 stage times of runs s13 to s19), so the one-command verdict relies on a
-build folder whose stages match. Release 1.0 is run s5 (runs/release_s5.rst), and `signoff run
+build folder whose stages match. The machine that held s19's build folder
+was replaced, and run s20 rebuilt the stages to routing from an empty
+folder at commit 3eaf420 (4 hours 38 minutes, s13's figures repeated); the
+ECO, the touch-up and the final stage have not been rebuilt yet. Release 1.0 is run s5 (runs/release_s5.rst), and `signoff run
 --release` on it gives SIGNOFF FAIL with slack and electrical failed,
 since a release allows no open item.
 
@@ -91,9 +94,9 @@ hold. Bench, coverage and mutant figures are also CI's.
 | Parasitics | every loaded net extracted whole | pass, 3 of 3 items | sign-off `parasitics`, s19 |
 | Grid | every supply pin on a connected supply net | pass | sign-off `grid`, s19 |
 | Placement | legal, with taps | pass | sign-off `placement`, s19 |
-| Power | on the peak workload, at the signed-off period | 105.8 mW averaged over the whole workload run, whose lanes are valid in 69% of its cycles; the window over the traffic alone (first to last valid sample) is set in signoff/dace_dcf.toml and not yet measured on a final database | sign-off `power`, s19 |
+| Power | on the peak workload, at the signed-off period | pass; 129.2 mW over the workload's traffic (first to last valid sample, all lanes valid every cycle), on s20's routed database before the ECO, an estimate of the final database's figure; s19's 105.8 mW was a mean over the whole run, 31% of it set-up and idle | sign-off `power`, s20 (routed, before the ECO) |
 | Macros | in the die, on the grid, views agreeing | pass, 11 of 11 items | sign-off `macros`, s19 |
-| Static IR drop | 1.6% per rail at the peak workload | 0.64% (7.63 mV) on VDD, 0.61% on VSS at s19's whole-run power; at the traffic's power not yet measured on a final database | sign-off `ir`, s19 |
+| Static IR drop | 1.6% per rail at the peak workload | pass; 0.77% (9.24 mV) on VDD, 0.74% on VSS at that power, on s20's routed database before the ECO (s19 at its whole-run mean: 0.64% and 0.61%) | sign-off `ir`, s20 (routed, before the ECO) |
 
 The release run, `signoff run signoff/dace_dcf.toml --release -j 8` on s5's
 build at commit da36f42 (records and signoff/pending changed after df4dbec):
@@ -143,10 +146,12 @@ Open:
   tried again with signoff 1.6d on s19's filled database).
 - Power and IR drop at the peak workload: sign-off now takes the power
   over the workload's traffic alone (from its first to its last valid
-  sample, all lanes valid every cycle). s19's 105.8 mW and 0.64% were
-  averaged over the whole run, a third of which is the clear and register
-  writes, so they understate the peak. The final database for a new
-  measurement has not been rebuilt since the machine was replaced.
+  sample, all lanes valid every cycle). On s20's routed database before
+  the ECO that is 129.2 mW and 0.77% on VDD, within the 1.6% limit, where
+  s19's whole-run mean was 105.8 mW and 0.64% (runs/run_s20.rst). The final
+  database has not been rebuilt since the machine was replaced, so the
+  figure on it is not measured, and runs/signoff.csv still holds s19's
+  whole-run power until the next `make signoff` records it.
 - Memory BIST has no failing-address register, so a BIST failure names its
   macro only.
 - Two surviving mutants, the BIST controller's read enable and lane 1's
