@@ -7,10 +7,11 @@ RESULTS := build/flow/results/ihp-sg13g2/dace_dcf/base
 export NUM_CORES ?= 8
 
 .PHONY: ci model-test cases bench flow-ci macro-fanin synth place count-cells clean \
-        layout eco fill fill-timing layout-targets scan-sim xprop macro-fanin-final signoff-checks signoff formal
+        layout eco fill fill-timing layout-targets scan-sim xprop macro-fanin-final signoff-checks signoff formal \
+        antenna-gds-bad antenna-gds
 
 # Checks of every landing
-ci: model-test bench xprop formal flow-ci macro-fanin
+ci: model-test bench xprop formal flow-ci macro-fanin antenna-gds-bad
 
 # Reference model
 model-test:
@@ -142,11 +143,28 @@ xprop:
 	@echo "ok   xprop_sim.py fails on the RTL with a register left without reset: $$(grep -m1 '^FAIL' build/xprop_bad.log)"
 	$(PYTHON) scripts/xprop_sim.py --out build/xprop_sim
 
+# Antenna ratios on the filled GDS with the macros' own wire and gates, which the router's check and
+# sign-off's read from the macros' abstracts, after showing that the check fails on a GDS with one gate over
+# the limit (tests/cases/antenna_bad_gds.py). The deck takes over half an hour on the full GDS.
+ANTENNA_GDS := build/antenna_gds
+antenna-gds-bad:
+	@mkdir -p $(ANTENNA_GDS)
+	@$(PYTHON_EXE) tests/cases/antenna_bad_gds.py $(ANTENNA_GDS)/antenna_bad.gds
+	@if $(PYTHON) scripts/check_antenna_gds.py $(ANTENNA_GDS)/antenna_bad.gds --top antenna_bad \
+	    --work $(ANTENNA_GDS)/bad --threads 2 > $(ANTENNA_GDS)/bad.log 2>&1; then \
+	  echo "FAIL check_antenna_gds.py passed tests/cases/antenna_bad_gds.py's GDS"; exit 1; fi
+	@grep -q '^  Ant.b_Metal2 ratio 600.0' $(ANTENNA_GDS)/bad.log || { cat $(ANTENNA_GDS)/bad.log; \
+	  echo "FAIL check_antenna_gds.py did not report the bad gate's ratio of 600"; exit 1; }
+	@echo "ok   check_antenna_gds.py fails on a gate over the limit: $$(grep -m1 '^FAIL' $(ANTENNA_GDS)/bad.log)"
+
+antenna-gds: antenna-gds-bad
+	$(PYTHON) scripts/check_antenna_gds.py $(FINAL)_fill.gds --work $(ANTENNA_GDS)/final --threads $(NUM_CORES)
+
 # Macro-pin reset check on the final netlist, as a target of its own so that -k runs it after a failure
 macro-fanin-final:
 	$(PYTHON) scripts/check_macro_fanin.py $(FINAL).v
 
-signoff-checks: xprop layout-targets scan-sim bist-sim bist-sim-sdf fill-timing macro-fanin-final
+signoff-checks: xprop layout-targets scan-sim bist-sim bist-sim-sdf fill-timing macro-fanin-final antenna-gds
 
 # Fill, run sign-off and every own check, then fail if any of them failed. The fill script writes its GDS
 # even when its estimate misses a density rule, so sign-off still runs on it.

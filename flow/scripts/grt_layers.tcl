@@ -1,4 +1,4 @@
-# Global-route layer capacities
+# Before global routing: layer capacities, and antenna diodes at the macros' pins
 
 # Reserve more of Metal2 for pin access, where detailed routing spends most of its time. The lanes' channels
 # run out of horizontal tracks near the macros' pins (Metal3 and Metal5), while Metal4 stayed mostly empty,
@@ -16,3 +16,6 @@ foreach net [[ord::get_db_block] getNets] {
     $net setNonDefaultRule NULL
   }
 }
+
+# A diode beside every macro input pin and every gate pin that a macro output drives
+source $::env(DCF_FLOW_DIR)/scripts/macro_diodes.tcl
