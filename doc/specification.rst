@@ -828,6 +828,29 @@ within 1.4 um of an arithmetic cell. The antenna repair after routing takes
 out the decaps and fillers beside the gate pins that it protects and places
 diodes there (325 diodes in the final database of run s3).
 
+The router's antenna check, like sign-off's, reads each SRAM's abstract. It
+leaves out the macro's own wire between an input pin and its gates, which
+takes up to 41% of the ratio, and it counts a macro's output driver as
+joining the net on every layer, where in the layout the driver joins it only
+on the layer that reaches the pin. So after the clock tree and before global
+routing, the flow puts an antenna diode (sg13g2_antennanp) in the free site
+nearest to every macro input pin and to every gate pin that a macro output
+drives: within 40 um, or 80 or 160 um where nothing nearer is free, and the
+flow stops when a pin finds no site. The diodes are placed before routing,
+so a new route does not leave these gates without one, and the repair on the
+global routes sees them as loads. In the GDS check a diode counts for a
+layer only when the gate's wire, up to that layer, reaches it, so a route
+that rises from the gate to a higher layer before it comes down to the diode
+leaves its lower wire counted. Run s21 placed 4,740 on its clock-tree
+database, 3,876 at macro input pins and 864 at the gate pins that macro
+outputs drive, 16.0 um from the pin on average and 31.8 um at most. The
+project's GDS antenna check measures the result on the filled GDS with the
+macros' own wire and gates. Where the repair on the global routes puts a
+buffer in front of a macro pin, the pin's diode can be left on a net whose
+other macro pins lie farther away; the touch-up after the ECO moves a diode
+more than 50 um from the nearest of them beside it, unless a pin of the net
+has less than 0.15 ns of hold slack.
+
 A spare cluster holds two flops, a NAND2, a NOR2, a MUX2, two inverters and a
 tie-high and tie-low cell, with inputs tied and outputs open. The spare flops
 take the clock of the nearest functional flop within 50 um, or the clock
@@ -988,7 +1011,11 @@ macro input net that lies more than 50 um from the nearest macro pin of its
 net to the nearest free sites, measured in both axes, unless a pin of the
 net has less than 0.15 ns of hold slack; the antenna repair chooses its row
 by height alone, and beside the macro field that row stops at the halo. A
-moved diode keeps 2 um clear of the cells beside it in its row. It
+moved diode keeps 2 um clear of the cells beside it in its row. It puts a
+diode at the nearest free sites beside every gate pin on the net of an
+input port, since in the block's layout the port's pin and its wire to the
+gate carry no diffusion until the chip joins the port's driver; it does so
+after the ECO, which puts hold cells on these nets. It
 routes again, with their jogs barred, the nets whose extracted network the
 ECO's last extraction found split, and when a net routed again comes out
 over its antenna ratio it puts a diode beside the gate pin and routes once
@@ -1029,6 +1056,9 @@ filled GDS; run s14 predates the touch-up stage.
    * - static IR drop per rail at the peak workload's power
      - under 1.6%, which is 2% at 1.25 times that power
      - 0.77% on VDD and 0.74% on VSS at 129.2 mW, the workload's traffic (run s20's routed database before the ECO, an estimate; run s19 averaged over the whole run: 0.64% at 105.8 mW)
+   * - antenna ratio in the GDS, with the macros' own wire and gates, each gate
+     - at most 200 without a diode (cumulative metal over gate area; a diode or driver counts from the layer on which it joins the net)
+     - not measured on a final database built with the macro and port diodes; run s21's route-stage database before the ECO: no macro net over, one gate at 201.7 on Metal3 (the delay cell on input port in_normal[0])
 
 Run s14 misses two targets: the core_clk spread at the slow corner, by
 0.18 ns, and the insertion delay at the slow corner, by 0.45 ns on core_clk

@@ -455,6 +455,9 @@ The records:
   DRC and routing clean, every own check passing but the pending rows.
 - ``run_s20.rst``: rebuild to the routed database on a replaced machine,
   s13's figures repeated; power and IR drop over the workload's traffic.
+- ``run_s21.rst``: antenna diodes at the macros' pins, the route stage with
+  them, and the GDS antenna check on its database before the ECO; diodes
+  at the input ports in the touch-up, tried on that database.
 - ``fill_keepout.rst``: fill kept clear of the wires of nets with less than
   0.3 ns of setup slack, timed with the fill as grounded metal on s17's
   database.

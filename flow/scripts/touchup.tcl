@@ -1,5 +1,5 @@
-# Touch-up of the ECO's routed database: antenna diodes far from the macro pins that they protect, and
-# nets whose extracted network leaves a pin unconnected
+# Touch-up of the ECO's routed database: antenna diodes far from the macro pins that they protect, diodes
+# at the input ports' gates, and nets whose extracted network leaves a pin unconnected
 #
 # Run s14 signed off the ECO's database with two misses that this stage repairs:
 # - The antenna repair places a diode that finds no site in the row nearest its pin, and it picks that row
@@ -12,6 +12,7 @@
 #   stage's wire and again in the wire that the ECO routed afresh. Each net that the ECO's last extraction
 #   names is routed again here with its wrong-way segments barred for the route, by obstructions that are
 #   removed before the database is written.
+# It also puts a diode beside every gate pin on the net of an input port (see below).
 # The stage then routes and extracts again. It fails, and the final stage takes the ECO's database, when a
 # net is left unrouted, the router leaves a marker, an antenna is over its ratio, more nets are split than
 # before, the worst setup slack is more than 10 ps worse than the ECO's, or hold is missed. A net that is
@@ -367,6 +368,45 @@ foreach item $far {
 }
 puts "touchup: $moved diodes moved, $stayed left where they were"
 
+# A diode beside every gate pin on a net of an input port. In the block's GDS the port's pin and its wire
+# to the first gate have no diffusion on them until the chip joins its driver, and the router's antenna
+# check reads a gate area from the cell's abstract that is larger than the GDS's: on run s21's routed GDS
+# the delay cell on in_normal[0] (hold57788/A) measured 201.7 on Metal3 against 200, where the router's
+# check had passed it. The ECO puts hold cells on these nets, so the diodes go in after it.
+set port_diodes 0
+set port_misses 0
+foreach bterm [$block getBTerms] {
+  if {[$bterm getIoType] ne "INPUT"} continue
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net getSigType] ni {SIGNAL CLOCK}} continue
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$inst getMaster] eq $diode || [[$inst getMaster] isBlock] || [$iterm getIoType] ne "INPUT"} continue
+    set name "[$inst getName]/[[$iterm getMTerm] getName]"
+    lassign [::touchup::center [$iterm getBBox]] px py
+    set spot [::touchup::find_spot $px $py]
+    if {![llength $spot]} {
+      puts "touchup: MISS no free sites within [expr {$search / $dbu}] um of $name on input port [$bterm getName]"
+      incr port_misses
+      continue
+    }
+    set port_diode [odb::dbInst_create $block $diode touchup_port_diode_$port_diodes]
+    incr port_diodes
+    set box [::touchup::take_spot $port_diode $spot]
+    foreach diode_iterm [$port_diode getITerms] {
+      if {[[$diode_iterm getMTerm] getSigType] eq "SIGNAL"} {
+        $diode_iterm connect $net
+      }
+    }
+    lappend boxes $box
+    dict set diode_nets [$net getName] $net
+    puts [format "touchup: %s at (%.2f, %.2f) um, %.1f um from %s on input port %s" [$port_diode getName] \
+      [expr {[lindex $box 0] / double($dbu)}] [expr {[lindex $box 1] / double($dbu)}] \
+      [expr {[lindex $spot 0] / double($dbu)}] $name [$bterm getName]]
+  }
+}
+puts "touchup: $port_diodes diodes beside the gates of the input ports, $port_misses gates without a free site"
+
 set created {}
 foreach item $obstructions {
   lassign $item layer box
@@ -409,7 +449,7 @@ proc ::touchup::route {label boxes nets} {
   puts "touchup: route of the $label took [expr {[clock seconds] - $start}] s"
 }
 
-if {!$moved && ![llength $split_nets]} {
+if {!$moved && !$port_diodes && ![llength $split_nets]} {
   puts "touchup: nothing to change"
   global_route -end_incremental -allow_congestion
 } else {

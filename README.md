@@ -53,6 +53,27 @@ ECO, the touch-up and the final stage have not been rebuilt yet. Release 1.0 is 
 --release` on it gives SIGNOFF FAIL with slack and electrical failed,
 since a release allows no open item.
 
+Antennas are checked twice. Sign-off's `antenna` check, like the router's,
+reads each macro's abstract, so it leaves out a macro's own wire between its
+input pins and its gates, and counts a macro's output driver as joining its
+net on every layer. `make antenna-gds` runs the kit's KLayout antenna deck on
+the filled GDS in a stricter form, in which a driver or diode protects a
+gate only from the layer on which it joins the gate's net, against the
+ratio of 200 without a diode. On a filled GDS built from commit faffd65 the
+same deck finds two nets over the ratio, lane 1's `u_odd_hi` macro pins
+`A_BIST_ADDR[5]` and `A_BIST_ADDR[7]`, at 254 and 239 on Metal4. Since
+commit c267f72 the flow puts an antenna diode beside every macro input pin
+and beside every gate that a macro output drives, before global routing
+(4,740 diodes in run s21), and the touch-up after the ECO puts one beside
+every gate on the net of an input port. No final database has been built
+with them yet. Run s21 (`NUM_CORES=12 make layout` of commit c267f72,
+runs/run_s21.rst) routed with 0 markers and no net over the router's
+ratio, and the GDS check on its route-stage database, before the ECO, the
+touch-up and the fill, finds no macro net over the ratio and one gate
+over it: the delay cell on the input port `in_normal[0]`, at 201.7 on
+Metal3 against 200, which the port diodes are for. s21's ECO was still
+running when these figures were written.
+
 ## Targets and results
 
 Every figure comes from run s19 unless its row names another run:
@@ -89,6 +110,7 @@ hold. Bench, coverage and mutant figures are also CI's.
 | Hand-off views and their checks | every view agrees with the others; models within 10 ps of the block's timing | every check passes: LEF, GDS, netlist and models agree (10 of 10 view checks), standalone SDC for each mode read back clean, slow and fast models within 5.8 ps of the block | `make handoff`, s19 (after its `make signoff`) |
 | Timing on the filled database | as above, with the fill | sign-off's extraction leaves the fill out (tried again with signoff 1.6d on s19's filled database: the same 783,801 wires and SPEF files as without fill, runs/fill_timing.rst); with the fill extracted as grounded metal and kept clear of nets with less than 0.3 ns of setup slack, setup -0.102 ns slow on 20 endpoints (s16 without the keep-out: -0.247 ns on 42), hold +0.075 ns slow and +0.016 ns fast | `make fill-timing`, s19 |
 | Antennas | none | none | sign-off `antenna`, s19 |
+| Antennas on the GDS, with the macros' own wire and gates | none over a ratio of 200 without a diode | not measured on a final database since the diodes; on s21's route-stage database before the ECO, no macro net over the ratio and one gate, the delay cell on input port `in_normal[0]`, at 201.7 on Metal3 (the touch-up's port diodes are for it; not measured); on a filled GDS of commit faffd65, without the diodes, two macro input nets at 254 and 239 on Metal4 | `make antenna-gds`, s21 (routed, before the ECO) |
 | LVS on the filled GDS | clean | clean, 11 of 11 items | sign-off `lvs`, s19 |
 | DRC and density on the filled GDS | clean | clean: 590 KLayout rules and the density deck, 0 markers (the extra rules left out, as at a release) | sign-off `drc`, s19 |
 | Parasitics | every loaded net extracted whole | pass, 3 of 3 items | sign-off `parasitics`, s19 |
@@ -152,6 +174,15 @@ Open:
   database has not been rebuilt since the machine was replaced, so the
   figure on it is not measured, and runs/signoff.csv still holds s19's
   whole-run power until the next `make signoff` records it.
+- Antennas on the GDS (own check, pending row): no final database has
+  been built with the macro diodes (commit c267f72) and the touch-up's
+  port diodes, so `make antenna-gds` has not run on a filled GDS with
+  them. On s21's route-stage database before the ECO the check fails on
+  one gate, the delay cell on the input port `in_normal[0]` at 201.7 on
+  Metal3 against 200, and finds no macro net over the ratio
+  (runs/run_s21.rst). A full rebuild to the filled GDS takes about 12
+  hours. Sign-off's `antenna` check reads the macros' abstracts and does
+  not see these nets.
 - Memory BIST has no failing-address register, so a BIST failure names its
   macro only.
 - Two surviving mutants, the BIST controller's read enable and lane 1's
@@ -178,8 +209,9 @@ It runs the reference model's tests, the sign-off tool's lock, design, bench,
 coverage and mutant checks, the four-state reset simulation, the formal proof
 of the held APB request's timing exception, the flow through
 detailed placement with its constraint, macro, supply and floorplan checks,
-the early sign-off checks on the placed database, and the macro-pin reset
-check on the synthesized netlist. It took 25 to 40 minutes at 8 threads on this machine, the longer with a layout run beside it.
+the early sign-off checks on the placed database, the macro-pin reset
+check on the synthesized netlist, and the GDS antenna check on a GDS that
+must fail it. It took 25 to 40 minutes at 8 threads on this machine, the longer with a layout run beside it.
 
 | Target | What it does |
 |---|---|
@@ -192,13 +224,14 @@ check on the synthesized netlist. It took 25 to 40 minutes at 8 threads on this 
 | `make place` | synthesis, floorplan and placement into build/flow |
 | `make layout` | the whole flow to the final database and GDS, the ECO included (when the ECO stops, or leaves setup or hold worse than before it, the final stage takes the routed database and `make signoff` fails at its end) |
 | `make eco` | the flow to the routed database and the ECO on it (repair on sign-off's corner parasitics, legalization and routing of the changed nets, antenna repair) |
-| `make layout` stage `touchup` | `flow/run.sh touchup`: on the ECO's database, moves antenna diodes placed far from their macro pins and routes again the nets that the extraction splits, then routes, extracts and checks; when a check fails the final stage takes the ECO's database and `make signoff` fails at its end |
+| `make layout` stage `touchup` | `flow/run.sh touchup`: on the ECO's database, moves antenna diodes placed far from their macro pins, puts a diode beside every gate on an input port's net, and routes again the nets that the extraction splits, then routes, extracts and checks; when a check fails the final stage takes the ECO's database and `make signoff` fails at its end |
 | `make fill` | the fill keep-out (the wires of nets with less than 0.3 ns of setup slack), the density fill into `6_final_fill.gds`, and the same fill into `6_final_filled.odb` |
 | `make fill-timing` | setup and hold with the fill extracted as grounded metal, at the slow and fast corners |
+| `make antenna-gds` | the antenna ratios on the filled GDS with the macros' own wire and gates (`scripts/check_antenna_gds.py`: the kit's antenna deck, made stricter at run time so that a driver or diode protects a gate only from the layer on which it joins the net), after showing that the check fails on a GDS with one gate at a ratio of 600; over half an hour on the full GDS |
 | `make bist-sim` | memory BIST through APB on the final netlist, with a planted fault first checked against the wrong macro |
 | `make bist-sim-sdf` | memory BIST on the final netlist with the routed delays of the slow and fast corners |
 | `make handoff` | the hand-off views (filled GDS, abstract LEF, Liberty per corner, netlists, SPEF, SDC per mode) into build/handoff, and their checks |
-| `make signoff` | `make layout`, the density fill, the complete `signoff run`, and the project's own checks: scan shift through every chain of the final netlist, memory BIST on it, the four-state reset simulation, the layout targets that sign-off does not measure, the timing with the fill and the macro-pin reset check, each first shown to fail on a bad input |
+| `make signoff` | `make layout`, the density fill, the complete `signoff run`, and the project's own checks: scan shift through every chain of the final netlist, memory BIST on it, the four-state reset simulation, the layout targets that sign-off does not measure, the timing with the fill, the macro-pin reset check and the antennas on the filled GDS, each first shown to fail on a bad input |
 | `make count-cells` | cells per unit |
 | `openroad -python scripts/layout_picture.py ODB PNG` | the layout picture |
 | `openroad -python scripts/unit_picture.py ODB PNG` | the placement coloured by unit |
