@@ -108,6 +108,28 @@ left those diodes on nets whose other macro pins lie farther away.
 Where the run stands
 --------------------
 
-The ECO started on the route stage's database at 22:01. No final
-database has been built with the diodes, so the GDS antenna check on the
-filled GDS has not run; the measurement above is the routed layout's.
+The ECO started on the route stage's database at 22:01 and ended with
+hold worse than before it, so ``flow/eco_accept.py`` removed its output
+and the final stage took the routed database::
+
+    eco_accept: before the ECO {'worst slack max': -0.48, 'worst slack min': 0.05, 'tns max': -2.52}
+    eco_accept: after the ECO  {'worst slack max': -0.22, 'worst slack min': -0.09, 'tns max': -1.52}
+    FAIL eco_accept: the ECO made the routed database worse (hold -0.09 ns after it, 0.05 ns before); its output is removed
+
+s14's ECO, without the diodes, went from -0.36 and +0.03 ns to -0.07 and
++0.01 ns. In s21 the ECO's hold repair reached +0.051 ns on its own view
+(first endpoint lane 2's ``u_even_hi`` ``A_DIN[22]`` at -0.080 ns), then
+upsized 74 macro pin drivers to sg13g2_buf_8 and put a 4x buffer before
+106 macro pins, and its extracted view read -0.11 ns of hold before
+legalization. Its antenna repair took two rounds (108 and 2 diodes, worst
+``_273611_/A2`` at 1591.06). At its end the flow's own report lists slew
+over the SDC's 0.75 ns (1.46 ns at worst, ``_298460_/B``) and five drivers
+over the fanout limit of 8 (``wire60048/X`` with 21). A diode's pin is a
+load, so the macro diodes double the loads of the nets into the macros;
+that they cause the hold and fanout misses is a reading of these figures,
+not traced path by path. The ECO's logs and database were removed with its
+output, so only the make log's lines above remain.
+
+No final database has been built with the diodes, so the GDS antenna check
+on the filled GDS has not run; the measurement above is the routed
+layout's.

@@ -71,8 +71,11 @@ runs/run_s21.rst) routed with 0 markers and no net over the router's
 ratio, and the GDS check on its route-stage database, before the ECO, the
 touch-up and the fill, finds no macro net over the ratio and one gate
 over it: the delay cell on the input port `in_normal[0]`, at 201.7 on
-Metal3 against 200, which the port diodes are for. s21's ECO was still
-running when these figures were written.
+Metal3 against 200, which the port diodes are for. s21's ECO ended with
+hold at -0.09 ns (+0.05 ns before it), so its output was discarded; with
+the diodes the nets into the macros carry twice the loads, and the ECO's
+end lists drivers over the fanout limit and slews over 0.75 ns. Closing
+timing with the diodes is open.
 
 ## Targets and results
 
@@ -182,7 +185,9 @@ Open:
   Metal3 against 200, and finds no macro net over the ratio
   (runs/run_s21.rst). A full rebuild to the filled GDS takes about 12
   hours. Sign-off's `antenna` check reads the macros' abstracts and does
-  not see these nets.
+  not see these nets. With the diodes, s21's ECO left hold at -0.09 ns
+  and was discarded, and its end lists fanout and slew misses
+  (runs/run_s21.rst): timing with the diodes is not closed.
 - Memory BIST has no failing-address register, so a BIST failure names its
   macro only.
 - Two surviving mutants, the BIST controller's read enable and lane 1's
