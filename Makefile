@@ -69,7 +69,8 @@ FINAL := $(RESULTS)/6_final
 # When the ECO stops, or leaves the routed database worse than it found it, the final stage takes the routed
 # database as it is, so that the rest of the build and sign-off still run, and make signoff fails at its end.
 # The touch-up after the ECO (far antenna diodes, nets that the extraction splits) works the same way: when
-# it fails, the final stage takes the ECO's database.
+# it fails, the final stage takes the ECO's database. The logs of an ECO that was not kept are copied to
+# build/eco_failed_logs, since the final stage's restore removes them.
 layout:
 	@mkdir -p build; rm -f build/eco_failed build/touchup_failed
 	flow/run.sh route
@@ -78,6 +79,9 @@ layout:
 	  $(PYTHON) flow/eco_accept.py build/flow/logs/ihp-sg13g2/dace_dcf/base $(RESULTS) > build/eco_accept.log 2>&1 \
 	    || grep '^FAIL' build/eco_accept.log > build/eco_failed || echo "FAIL eco_accept did not run" > build/eco_failed; \
 	  cat build/eco_accept.log; fi
+	@if [ -e build/eco_failed ]; then rm -rf build/eco_failed_logs; mkdir -p build/eco_failed_logs; \
+	  cp build/flow/logs/ihp-sg13g2/dace_dcf/base/5_4_eco*.log build/eco_failed_logs/ 2>/dev/null; \
+	  echo "flow: the ECO's logs are kept in build/eco_failed_logs"; fi
 	@if [ ! -e build/eco_failed ]; then \
 	  flow/run.sh touchup || echo "FAIL the touch-up of the ECO's database stopped or failed a check (build/flow/touchup_failed.log); the final stage took the ECO's database" | tee build/touchup_failed; fi
 	flow/run.sh finish

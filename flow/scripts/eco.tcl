@@ -23,6 +23,12 @@ proc ::eco_report {label} {
   report_check_types -max_slew -max_capacitance -max_fanout -violators -format end
 }
 
+# Worst setup and hold after each step of the repair, on one line
+proc ::eco_slack {label} {
+  puts "eco: after $label, worst slack max [sta::format_time [sta::worst_slack_cmd max] 3]\
+    min [sta::format_time [sta::worst_slack_cmd min] 3] ns"
+}
+
 # Record each net's pins and their places, and each cell's master and place.
 proc ::eco_net_shapes {block} {
   set shapes [dict create]
@@ -104,11 +110,13 @@ set_max_fanout 8 [current_design]
 set repair_slew_ns 0.75
 set_max_transition $repair_slew_ns [current_design]
 repair_design_helper
+::eco_slack "repair_design"
 
 # Repair setup by sizing and pin swaps only. The buffering moves put chains of up to 19 1x buffers on one
 # spot, which the repair timed as near free and which cost 1.85 ns once legalized and routed (run s7).
 set setup_moves unbuffer,sizeup,swap
 repair_timing_helper -setup -max_passes $::env(DCF_ECO_SETUP_PASSES) -sequence $setup_moves
+::eco_slack "the setup repair"
 
 # Place of a pin, in database units.
 proc ::eco_pin_xy {pin} {
@@ -135,6 +143,45 @@ proc ::eco_nearest_row {block x y} {
 }
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 
+# Antenna diodes go with the gate that they protect. A diode's owner is the load pin of its net, other than
+# a diode, nearest to it; when the repair moves a load to a new net, the diodes that it owns move with it,
+# so that every macro input pin keeps the diode beside it (flow/scripts/macro_diodes.tcl).
+proc ::eco_is_diode {pin} {
+  return [expr {[get_property [get_cells -of_objects $pin] ref_name] eq "sg13g2_antennanp"}]
+}
+proc ::eco_with_diodes {net moved} {
+  set gates {}
+  set diodes {}
+  foreach load [get_pins -of_objects $net -filter "direction==input"] {
+    if {[::eco_is_diode $load]} {
+      lappend diodes $load
+    } else {
+      lappend gates [list [get_full_name $load] {*}[::eco_pin_xy $load]]
+    }
+  }
+  set result $moved
+  foreach diode $diodes {
+    lassign [::eco_pin_xy $diode] x y
+    set owner ""
+    set best ""
+    foreach gate $gates {
+      lassign $gate name gate_x gate_y
+      set distance [expr {abs($gate_x - $x) + abs($gate_y - $y)}]
+      if {$best eq "" || $distance < $best} {
+        set best $distance
+        set owner $name
+      }
+    }
+    set name [get_full_name $diode]
+    if {[lsearch -exact $moved $owner] >= 0 && [lsearch -exact $result $name] < 0} {
+      lappend result $name
+    } elseif {[lsearch -exact $moved $owner] < 0 && [lsearch -exact $moved $name] >= 0} {
+      set result [lsearch -all -inline -not -exact $result $name]
+    }
+  }
+  return $result
+}
+
 # Split the far loads off slow drivers of failing paths, then size again. In run s9 a register drove its
 # neighbour on the path and a buffer 823 um away, at 0.79 ns of slew, which neither sizing nor the slew
 # bound repairs. An 8x buffer beside the driver takes every load over 150 um away that is not the next pin
@@ -160,6 +207,7 @@ foreach path_end [find_timing_paths -path_delay max -group_path_count 200 -endpo
         lappend far [get_full_name $load]
       }
     }
+    set far [::eco_with_diodes $net $far]
     if {$far eq {}} continue
     dict set split_nets [get_full_name $net] 1
     lassign [::eco_nearest_row $block $x $y] buffer_x buffer_y
@@ -173,7 +221,6 @@ puts "eco: far loads split off [dict size $split_nets] nets"
 if {[dict size $split_nets] > 0} {
   repair_timing_helper -setup -max_passes $::env(DCF_ECO_SETUP_PASSES) -sequence $setup_moves
 }
-repair_timing_helper -hold -hold_margin $::env(DCF_ECO_HOLD_MARGIN_NS)
 
 # Upsize the clock drivers whose registers see slow clock edges.
 set slow_drivers [dict create]
@@ -195,23 +242,52 @@ dict for {name cell} $slow_drivers {
   replace_cell $cell $larger
   puts "eco: clock driver $name upsized to $larger"
 }
+::eco_slack "the clock drivers"
 
-# Upsize the buffers that drive macro input pins with slow edges to 8x. Where the driver is not a buffer
-# (a hold delay cell, a flop or a gate, run s7), put a 4x buffer beside the pin to drive it alone.
+# Macro input pins with slow edges. In the first pass, before the hold repair, a buffer of 1x to 4x that
+# drives such a pin is upsized to 8x; where the driver is not such a buffer (a flop, a gate or a delay
+# cell), a 4x buffer goes beside the pin to drive it alone, and the pin's diodes go with it. The clock
+# drivers' and the macro pins' changes come before the hold repair, so that it sees every edge that they
+# make faster. The second pass, after the hold repair, only puts a 4x buffer after a cell that the hold
+# repair added, which adds delay and removes none.
+proc ::eco_slow_macro_pins {} {
+  set pins {}
+  foreach macro [get_cells -filter "ref_name=~RM_IHPSG13_*" *] {
+    foreach pin [get_pins -of_objects $macro -filter "direction==input"] {
+      if {[get_property $pin is_clock]} continue
+      if {[get_property $pin slew_max_rise] <= $::env(DCF_ECO_MACRO_SLEW_NS) &&
+          [get_property $pin slew_max_fall] <= $::env(DCF_ECO_MACRO_SLEW_NS)} continue
+      lappend pins $pin
+    }
+  }
+  return $pins
+}
+
+# Start each new buffer in the row nearest its pin, outside the macro's halo; the legalization in
+# eco_route.tcl takes it from there.
+proc ::eco_macro_pin_buffer {block dbu pin} {
+  set net [get_nets -of_objects $pin]
+  set driver [get_pins -of_objects $net -filter "direction==output"]
+  set loads [::eco_with_diodes $net [list [get_full_name $pin]]]
+  lassign [::eco_pin_xy $pin] x y
+  lassign [::eco_nearest_row $block $x $y] buffer_x buffer_y
+  insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $loads \
+    -location [list [expr {double($buffer_x) / $dbu}] [expr {double($buffer_y) / $dbu}]] \
+    -buffer_name macro_pin_buffer
+  set buffer [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction==output"]]
+  puts "eco: macro pin [get_full_name $pin] gets [get_full_name $buffer] (sg13g2_buf_4) after [get_full_name $driver],\
+    with [expr {[llength $loads] - 1}] diodes"
+}
+
 set macro_drivers [dict create]
 set macro_pins {}
-foreach macro [get_cells -filter "ref_name=~RM_IHPSG13_*" *] {
-  foreach pin [get_pins -of_objects $macro -filter "direction==input"] {
-    if {[get_property $pin is_clock]} continue
-    if {[get_property $pin slew_max_rise] <= $::env(DCF_ECO_MACRO_SLEW_NS) &&
-        [get_property $pin slew_max_fall] <= $::env(DCF_ECO_MACRO_SLEW_NS)} continue
-    foreach driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction==output"] {
-      set cell [get_cells -of_objects $driver]
-      if {[lsearch $buffer_sizes [get_property $cell ref_name]] in {0 1 2}} {
-        dict set macro_drivers [get_full_name $cell] $cell
-      } else {
-        lappend macro_pins $pin
-      }
+foreach pin [::eco_slow_macro_pins] {
+  foreach driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction==output"] {
+    set cell [get_cells -of_objects $driver]
+    if {[lsearch $buffer_sizes [get_property $cell ref_name]] in {0 1 2}} {
+      dict set macro_drivers [get_full_name $cell] $cell
+    } else {
+      lappend macro_pins $pin
     }
   }
 }
@@ -220,19 +296,28 @@ dict for {name cell} $macro_drivers {
   replace_cell $cell sg13g2_buf_8
   puts "eco: macro pin driver $name upsized from $from to sg13g2_buf_8"
 }
-
-# Start each new buffer in the row nearest its pin, outside the macro's halo; the legalization in
-# eco_route.tcl takes it from there.
 foreach pin $macro_pins {
-  set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction==output"]
-  lassign [::eco_pin_xy $pin] x y
-  lassign [::eco_nearest_row $block $x $y] buffer_x buffer_y
-  insert_buffer -buffer_cell sg13g2_buf_4 -load_pins [list [get_full_name $pin]] \
-    -location [list [expr {double($buffer_x) / $dbu}] [expr {double($buffer_y) / $dbu}]] \
-    -buffer_name macro_pin_buffer
-  set buffer [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction==output"]]
-  puts "eco: macro pin [get_full_name $pin] gets [get_full_name $buffer] (sg13g2_buf_4) after [get_full_name $driver]"
+  ::eco_macro_pin_buffer $block $dbu $pin
 }
+puts "eco: before the hold repair, [dict size $macro_drivers] macro pin drivers upsized, [llength $macro_pins] macro pins buffered"
+::eco_slack "the macro pins' first pass"
+
+set cells_before_hold [dict create]
+foreach inst [$block getInsts] {
+  dict set cells_before_hold [$inst getName] 1
+}
+repair_timing_helper -hold -hold_margin $::env(DCF_ECO_HOLD_MARGIN_NS)
+::eco_slack "the hold repair"
+
+set hold_pins 0
+foreach pin [::eco_slow_macro_pins] {
+  set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction==output"]
+  if {[llength $driver] != 1 || [dict exists $cells_before_hold [get_full_name [get_cells -of_objects $driver]]]} continue
+  ::eco_macro_pin_buffer $block $dbu $pin
+  incr hold_pins
+}
+puts "eco: after the hold repair, $hold_pins macro pins driven by its cells buffered"
+::eco_slack "the macro pins' second pass"
 
 # Record what the repair changed for the routing session (eco_route.tcl): the new and resized cells, the
 # nets whose pins changed, and the decaps and fillers to put back. The wires of changed nets no longer
