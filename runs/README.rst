@@ -381,6 +381,22 @@ otherwise.
      - 0
      - 0 (router markers after the antenna rounds)
      - not read
+   * - s21 (clean checkout of commit c267f72, ``NUM_CORES=12 make layout``; macro diodes from global routing on)
+     - ECO run and discarded by eco_accept (hold -0.09 after it); GDS antenna check on the route stage's database
+     - global routes -0.740 after repair; -0.48 before the ECO, -0.22 after it (ECO's extraction)
+     - -2.52 before the ECO, -1.52 after it
+     - +0.05 before the ECO, -0.09 after it
+     - 0
+     - 0 (router markers after the antenna round)
+     - not read
+   * - s22 (clean checkout of commit 63fcfcf, empty build folder after the machine was replaced, ``NUM_CORES=12 flow/run.sh route``; then the ECO of 549c0ba)
+     - routed (route stage); the ECO not ended at the record
+     - global routes -0.740 after repair
+     - not read
+     - -0.17 on the global routes before their hold repair
+     - 0
+     - 0 (router markers after the antenna round)
+     - not read
 
 The records:
 
@@ -458,6 +474,9 @@ The records:
 - ``run_s21.rst``: antenna diodes at the macros' pins, the route stage with
   them, and the GDS antenna check on its database before the ECO; diodes
   at the input ports in the touch-up, tried on that database.
+- ``run_s22.rst``: rebuild to the routed database on a replaced machine,
+  s21's figures repeated; the diodes as fanout loads; the ECO's hold repair
+  moved after the driver upsizing.
 - ``fill_keepout.rst``: fill kept clear of the wires of nets with less than
   0.3 ns of setup slack, timed with the fill as grounded metal on s17's
   database.

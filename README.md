@@ -46,10 +46,12 @@ it; signoff/dace_dcf.limits.toml is identical to the locked file. A full
 rebuild takes about 4.5 hours to the routed database on this machine, and
 `make signoff` from an empty build folder about 12 hours (the sum of the
 stage times of runs s13 to s19), so the one-command verdict relies on a
-build folder whose stages match. The machine that held s19's build folder
-was replaced, and run s20 rebuilt the stages to routing from an empty
-folder at commit 3eaf420 (4 hours 38 minutes, s13's figures repeated); the
-ECO, the touch-up and the final stage have not been rebuilt yet. Release 1.0 is run s5 (runs/release_s5.rst), and `signoff run
+build folder whose stages match. The machines that held s19's and s21's
+build folders were replaced. Run s22 rebuilt the stages to routing from an
+empty folder at commit 63fcfcf (4 hours, s21's figures repeated,
+runs/run_s22.rst); the ECO, the touch-up and the final stage of the current
+flow have not been carried to a filled GDS, so the latest finished layout
+is still s19's, of commit 8d9886b. Release 1.0 is run s5 (runs/release_s5.rst), and `signoff run
 --release` on it gives SIGNOFF FAIL with slack and electrical failed,
 since a release allows no open item.
 
@@ -72,10 +74,15 @@ ratio, and the GDS check on its route-stage database, before the ECO, the
 touch-up and the fill, finds no macro net over the ratio and one gate
 over it: the delay cell on the input port `in_normal[0]`, at 201.7 on
 Metal3 against 200, which the port diodes are for. s21's ECO ended with
-hold at -0.09 ns (+0.05 ns before it), so its output was discarded; with
-the diodes the nets into the macros carry twice the loads, and the ECO's
-end lists drivers over the fanout limit and slews over 0.75 ns. Closing
-timing with the diodes is open.
+hold at -0.09 ns (+0.05 ns before it), so its output was discarded. The
+ECO now repairs hold after it upsizes the clock and macro pin drivers,
+and moves each macro pin's diode with the pin onto a new buffer's net;
+that ECO has not yet run to its end on a routed database with the
+diodes. The flow's repair counts a diode as a load of fanout 1, as
+Liberty gives it, where sign-off's fanout check leaves diodes aside: on
+the clock-tree database the diodes take the nets over eight loads from
+211 to 630, and the repair on the global routes buffers 627 nets.
+Closing timing with the diodes is open.
 
 ## Targets and results
 
@@ -187,7 +194,9 @@ Open:
   hours. Sign-off's `antenna` check reads the macros' abstracts and does
   not see these nets. With the diodes, s21's ECO left hold at -0.09 ns
   and was discarded, and its end lists fanout and slew misses
-  (runs/run_s21.rst): timing with the diodes is not closed.
+  (runs/run_s21.rst). The ECO's order is changed so that hold is
+  repaired last (commit 549c0ba); it has not run to its end yet
+  (runs/run_s22.rst): timing with the diodes is not closed.
 - Memory BIST has no failing-address register, so a BIST failure names its
   macro only.
 - Two surviving mutants, the BIST controller's read enable and lane 1's
