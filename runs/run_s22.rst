@@ -69,5 +69,18 @@ net holding its pin and that pin's diode::
     test: net net57983 pins {g_lane[0].u_lane.u_fetch.u_even_hi.u_macro/A_DIN[32](RM_IHPSG13_1P_512x64_c2_bm_bist)} macro_diode_0/A(sg13g2_antennanp) macro_pin_buffer57985/X(sg13g2_buf_4)
 
 The ECO of commit 549c0ba was started on s22's routed database at 11:28,
-12 threads. It had not ended when this record was written, so its result
-is not read here.
+12 threads. Its repair, before legalization and routing::
+
+    eco: extracted wires of the routed database: worst slack max -0.48, min 0.05, tns max -2.52
+    eco: after repair_design, worst slack max -0.476 min -0.080 ns
+    eco: after the setup repair, worst slack max -0.182 min -0.080 ns
+    eco: before the hold repair, 74 macro pin drivers upsized, 106 macro pins buffered
+    eco: after the macro pins' first pass, worst slack max -0.182 min -0.105 ns
+    eco: after the hold repair, worst slack max -0.182 min 0.051 ns (15 hold buffers)
+    eco: repair on the extracted wires, before legalization: -0.18, 0.05, tns -1.02
+
+So repair_design itself (547 slew and 13 fanout violations, 292 buffers
+in 550 nets) takes hold from +0.05 to -0.080 ns, and the upsizing to
+-0.105 ns; the hold repair after them ends at +0.051 ns. The ECO's
+routing, antenna rounds and acceptance had not ended when the session
+stopped, so its routed result is not read.
